@@ -1,0 +1,126 @@
+import unittest
+
+import numpy as np
+
+import arith
+import casefile
+import longan
+from casefile import Case
+from longan import Transfer
+
+
+class CrossingTest(unittest.TestCase):
+    def test_load_edge(self):
+        # cfg_clk rise 0 at 1503 ps, clk rises at 535 and 1605 ps: the first clk rise after T is 1
+        self.assertEqual(longan.load_edge(0), 3)
+        # rise 1 at 5503 ps lies between clk rises 4 (4815 ps) and 5 (5885 ps)
+        self.assertEqual(longan.load_edge(1), 7)
+        for start in range(200):
+            time = longan.cfg_rise(start)
+            edge = longan.load_edge(start) - 2
+            self.assertTrue(longan.clk_rise(edge - 1) < time < longan.clk_rise(edge))
+
+    def test_spacing_is_enforced(self):
+        transfers = [Transfer(2, longan.CFG_RELEASE), Transfer(4, longan.WRITE, longan.COMMIT),
+                     Transfer(8, longan.READ, longan.ID)]
+        with self.assertRaises(AssertionError):
+            longan.plan_transfers(transfers)
+
+    def test_first_request_at_f3(self):
+        with self.assertRaises(AssertionError):
+            longan.plan_transfers([Transfer(2, longan.CFG_RELEASE), Transfer(3, longan.READ, longan.ID)])
+
+
+class ResetTest(unittest.TestCase):
+    def test_first_accepted_edge(self):
+        case = Case("e5", 80, seed=1, reset_cycles=10)
+        case.valid[:] = 1
+        case.data[:] = np.arange(80)[:, None, None] % 100
+        result = case.run()
+        lines = np.flatnonzero(result.soft_valid)
+        # release seen at E1 = 10, so E5 = 14 is the first accepted line and leaves at 14 + 15
+        self.assertEqual(lines[0], 29)
+        self.assertEqual(len(lines), 80 - 29)
+        self.assertEqual(list(result.check_control[:4]), [0, 0, 0, 0])
+        self.assertEqual(result.check_data[28], 0)
+        self.assertEqual(result.check_data[29], 1)
+
+    def test_defaults_after_core_reset(self):
+        case = Case("defaults", 400, seed=2)
+        case.write(longan.LANE_MASK, 0x3333)
+        case.commit()
+        case.at(100).read_snapshot((longan.STATUS,))
+        case.reset(200, 10)
+        case.at(260).read_snapshot((longan.STATUS,))
+        case.read(longan.LANE_MASK)
+        case.run()
+        reads = [t.expect for t in case.transfers if t.kind == longan.READ]
+        self.assertEqual(reads, [0, 1, 0x3333])
+
+    def test_request_held_by_core_reset(self):
+        # rst_n falls between rises 53 and 54 and rises between 56 and 57, so F1 = 57
+        rst_n = np.ones(400, dtype=np.int64)
+        rst_n[0:10] = 0
+        rst_n[200:212] = 0
+        self.assertTrue(longan.core_live(rst_n, 55))
+        self.assertFalse(longan.core_live(rst_n, 56))
+        self.assertTrue(longan.core_live(rst_n, 59))
+        self.assertEqual(longan.release_f3(rst_n, 200 * longan.CLK_PERIOD), 59)
+        for start in (56, 57, 58):
+            self.assertEqual(longan.request_edge(start, rst_n), 59)
+
+        # taken with the pin low and the copy still live, never loaded, so run again
+        for start in (54, 55):
+            self.assertGreaterEqual(longan.load_edge(start), 204)
+            self.assertEqual(longan.request_edge(start, rst_n), 59)
+
+        # taken at rise 53 and loaded just before the core is held, which has no fixed outcome
+        with self.assertRaises(AssertionError):
+            longan.request_edge(53, rst_n)
+        self.assertEqual(longan.request_edge(40, rst_n), 40)
+
+    def test_commit_during_core_reset(self):
+        case = Case("held", 500, seed=3)
+        case.reset(200, 12)
+        case.write(longan.LANE_MASK, 0x3333)
+        case.at_rise(57).commit()
+        case.read_snapshot((longan.STATUS,))
+        case.read(longan.LANE_MASK)
+        case.run()
+        self.assertEqual(case.transfers[-3].start, 59 + casefile.SPACING["handshake"])
+        reads = [t.expect for t in case.transfers if t.kind == longan.READ]
+        self.assertEqual(reads, [0, 0x3333])
+        self.assertEqual(case.result.core.config.lane_mask, 0x3333)
+
+
+class FormatTest(unittest.TestCase):
+    def test_stim_line(self):
+        data = np.zeros((16, 4), dtype=np.int64)
+        data[0] = (1, 2, 3, -1)
+        data[15, 3] = -128
+        line = casefile.stim_line(1, 1, data).strip()
+        self.assertEqual(len(line), 129)
+        value = int(line, 16)
+        self.assertEqual(value >> 512, 3)
+        self.assertEqual(value & 0xFFFFFFFF, 0xFF030201)
+        self.assertEqual((value >> (32 * 15 + 24)) & 0xFF, 0x80)
+
+    def test_expect_line(self):
+        soft = np.zeros((16, 4), dtype=np.int64)
+        soft[0] = (12, -4, 4, -12)
+        soft[15, 3] = -1
+        line = casefile.expect_line(1, 1, 0, 1, soft).strip()
+        self.assertEqual(len(line), 98)
+        value = int(line, 16)
+        self.assertEqual(value >> 384, 0b1101)
+        self.assertEqual(value & 0xFFFFFF, (0x34 << 18) | (4 << 12) | (0x3C << 6) | 12)
+        self.assertEqual((value >> (24 * 15 + 18)) & 0x3F, 0x3F)
+
+    def test_cfg_line(self):
+        transfer = Transfer(0x123, longan.READ, longan.ID, 0, 0xFFFF0000, 0x4C470100 | arith.TEST_PHASES)
+        line = casefile.cfg_line(transfer).strip()
+        self.assertEqual(line, "00000123" "01" "0000" "00000000" "4c4701%02x" % arith.TEST_PHASES + "ffff0000")
+
+
+if __name__ == "__main__":
+    unittest.main()
