@@ -1,0 +1,301 @@
+# OWN CHECKS
+# Targets that the sign-off command does not measure. Each check writes
+# build/checks/NAME.json with its figures and verdict, and fails when it
+# cannot run. The record is removed first, so that a check that stops early
+# never leaves an older verdict behind. Run all with make -k own-checks.
+include tools/checks.mk
+
+CHECKS       := $(BUILD)/checks
+CHECK_PYTHON := $(PYTHON) -B
+CHECK_LIBS   := $(addprefix --lib ,$(SLOW_LIBS))
+FAST_LIBS    := $(call kit_libs,FF)
+TYPICAL_LIBS := $(call kit_libs,TT)
+PACKAGE      := $(RTL_DIR)/lgn_pkg.sv
+TILE_LEF     := $(TILE)/views/longan_tile.lef
+
+TILE_NETLIST := $(TILE)/final.v
+TILE_SPEF_SS := $(TILE)/spef/11_eco_SS.spef
+TILE_SPEF_TT := $(TILE)/spef/11_eco_TT.spef
+TILE_SPEF_FF := $(TILE)/spef/11_eco_FF.spef
+TOP_NETLIST  := $(TOP)/final.v
+TOP_PLACED   := $(TOP)/6_detail_place
+TILE_NAMES   := $(foreach tile,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,u_tile_$(tile))
+
+# The top's parasitics are extracted before its ECO. Nets that the ECO
+# changed are then left without parasitics, and the timing checks count them.
+TOP_SPEF_SS  := $(TOP)/spef/final_SS.spef
+TOP_SPEF_TT  := $(TOP)/spef/final_TT.spef
+TOP_SPEF_FF  := $(TOP)/spef/final_FF.spef
+
+# LIMITS
+# The specification's targets, in the units of each check
+MIN_GATED_PCT       := 92
+MAX_SLVT_PCT        := 35
+MAX_UTIL_PCT        := 58
+MAX_CHANNEL_UM      := 12
+MAX_IDLE_PCT        := 15
+MAX_HALF_PCT        := 60
+MAX_TILE_LATENCY_PS := 280
+MAX_TILE_SKEW_PS    := 50
+MEAN_LATENCY_PS     := 595
+MAX_SKEW_PS         := 100
+MAX_BANK_SPREAD_PS  := 25
+
+# Our own allowances, which no target gives. The mean insertion delay is held
+# within the port banks' spread of 595 ps. Unused outputs of adder cells
+# drive no wire and so have no parasitics (13 in the tile).
+LATENCY_TOLERANCE_PS := 25
+MAX_UNANNOTATED_TILE := 20
+MAX_UNANNOTATED_FLAT := 400
+
+TILE_CHECKS := scan_shift_tile clock_gating_tile threshold_share_tile utilization_tile clock_tile \
+    isolation_tile power_ratio_tile
+TOP_CHECKS  := reset_x channels_top scan_shift_top clock_gating_top threshold_share_top clock_top \
+    flat_timing power_ratio_top
+own_target   = check-$(subst _,-,$(1))
+
+# BUILD PRODUCTS
+# Netlists and parasitics are never prerequisites here, so that a check
+# cannot start a stage of the flow. A file made from them is remade when the
+# product is newer, or when one of its scripts changed.
+CHECK_ALWAYS:
+NETLIST_SCRIPTS := checks/netlist.py checks/liberty.py
+
+# $(call refresh,PRODUCTS,COMMAND)
+define refresh
+	@mkdir -p $(@D)
+	@for product in $(1); do test -e $$product || { echo "$@: $$product is missing"; exit 1; }; done
+	@if test ! -e $@ -o -n "$(filter-out CHECK_ALWAYS,$?)" $(foreach product,$(1),-o $(product) -nt $@); then \
+	    echo "$(2)"; $(2) || exit 1; fi
+endef
+
+# CELL MODELS
+$(CHECKS)/tile/cells.v: checks/cell_models.py $(NETLIST_SCRIPTS) CHECK_ALWAYS
+	$(call refresh,$(TILE_NETLIST),$(CHECK_PYTHON) checks/cell_models.py $(CHECK_LIBS) --netlist $(TILE_NETLIST) --out $@)
+
+# SCAN SHIFT
+# The chains are traced through the netlist, then random bits are shifted
+# through every chain in simulation, and each chain's length and polarity
+# must agree with the trace. The top uses its final netlist once it is
+# routed, and a netlist of its placed database until then.
+$(CHECKS)/tile/chains.json: checks/scan_chains.py checks/cell_models.py $(NETLIST_SCRIPTS) CHECK_ALWAYS
+	$(call refresh,$(TILE_NETLIST),$(CHECK_PYTHON) checks/scan_chains.py trace $(CHECK_LIBS) --netlist $(TILE_NETLIST) --top longan_tile --out $@)
+
+check-scan-shift-tile: $(CHECKS)/tile/cells.v $(CHECKS)/tile/chains.json
+	@rm -f $(CHECKS)/scan_shift_tile.json
+	$(call check_scan_shift,$< $(TILE_NETLIST),longan_tile,8,$$($(CHECK_PYTHON) checks/scan_chains.py cycles --trace $(CHECKS)/tile/chains.json),$(CHECKS)/tile/scan_shift.log,)
+	$(CHECK_PYTHON) checks/scan_chains.py judge --trace $(CHECKS)/tile/chains.json --log $(CHECKS)/tile/scan_shift.log \
+	    --chains 8 --name scan_shift_tile --out $(CHECKS)/scan_shift_tile.json
+
+TOP_SCAN_NETLIST := $(if $(wildcard $(TOP_NETLIST)),$(TOP_NETLIST),$(CHECKS)/top/placed.v)
+
+$(CHECKS)/top/placed.v: checks/write_netlist.tcl CHECK_ALWAYS
+	$(call refresh,$(TOP_PLACED).odb $(TILE)/views/longan_tile_SS.lib,CHECK_LIBS='$(SLOW_LIBS) $(TILE)/views/longan_tile_SS.lib' CHECK_DB=$(TOP_PLACED).odb CHECK_OUT=$@ $(CHECK_LAYOUT) checks/write_netlist.tcl > $(CHECKS)/top/placed.log 2>&1)
+
+$(CHECKS)/top/cells.v: checks/cell_models.py $(NETLIST_SCRIPTS) CHECK_ALWAYS $(if $(wildcard $(TOP_NETLIST)),,$(CHECKS)/top/placed.v)
+	$(call refresh,$(TOP_SCAN_NETLIST) $(TILE_NETLIST),$(CHECK_PYTHON) checks/cell_models.py $(CHECK_LIBS) --netlist $(TOP_SCAN_NETLIST) --netlist $(TILE_NETLIST) --out $@)
+
+$(CHECKS)/top/chains.json: $(CHECKS)/tile/chains.json checks/scan_chains.py $(NETLIST_SCRIPTS) CHECK_ALWAYS \
+    $(if $(wildcard $(TOP_NETLIST)),,$(CHECKS)/top/placed.v)
+	$(call refresh,$(TOP_SCAN_NETLIST) $(TILE_NETLIST),$(CHECK_PYTHON) checks/scan_chains.py trace $(CHECK_LIBS) --netlist $(TOP_SCAN_NETLIST) --netlist $(TILE_NETLIST) --top longan --block longan_tile=$< --out $@)
+
+check-scan-shift-top: $(CHECKS)/top/cells.v $(CHECKS)/top/chains.json
+	@rm -f $(CHECKS)/scan_shift_top.json
+	$(call check_scan_shift,$< $(TOP_SCAN_NETLIST) $(TILE_NETLIST),longan,132,$$($(CHECK_PYTHON) checks/scan_chains.py cycles --trace $(CHECKS)/top/chains.json),$(CHECKS)/top/scan_shift.log,SCAN_CFG_CLOCK)
+	$(CHECK_PYTHON) checks/scan_chains.py judge --trace $(CHECKS)/top/chains.json --log $(CHECKS)/top/scan_shift.log \
+	    --chains 132 --name scan_shift_top --out $(CHECKS)/scan_shift_top.json
+
+# FOUR-STATE RESET
+# The top's RTL from unknown state, with eq_valid low through both resets
+check-reset-x:
+	@rm -f $(CHECKS)/reset_x.json
+	@mkdir -p $(CHECKS)/reset_x
+	$(call check_simulation,-f tb/files.f checks/reset_x_tb.sv,reset_x_tb,$(CHECKS)/reset_x/sim.log)
+	$(CHECK_PYTHON) checks/sim_figures.py --log $(CHECKS)/reset_x/sim.log --figure unknown_after_reset --max 0 \
+	    --done 'RESETX DONE' --detail UNKNOWN --name reset_x --out $(CHECKS)/reset_x.json
+
+# CLOCK GATING AND THRESHOLDS
+# Gating is read from the top's final netlist once it exists, else from its
+# synthesized one. Threshold shares need the final netlist.
+TOP_GATING_NETLIST := $(if $(wildcard $(TOP_NETLIST)),$(TOP_NETLIST),$(TOP)/synth.v)
+
+check-clock-gating-tile:
+	@rm -f $(CHECKS)/clock_gating_tile.json
+	$(CHECK_PYTHON) checks/clock_gating.py $(CHECK_LIBS) --netlist $(TILE_NETLIST) --top longan_tile \
+	    --min-pct $(MIN_GATED_PCT) --out $(CHECKS)/clock_gating_tile.json
+
+check-clock-gating-top:
+	@rm -f $(CHECKS)/clock_gating_top.json
+	$(CHECK_PYTHON) checks/clock_gating.py $(CHECK_LIBS) --netlist $(TOP_GATING_NETLIST) --top longan \
+	    --macro-netlist $(TILE_NETLIST) --min-pct $(MIN_GATED_PCT) --out $(CHECKS)/clock_gating_top.json
+
+check-threshold-share-tile:
+	@rm -f $(CHECKS)/threshold_share_tile.json
+	$(CHECK_PYTHON) checks/threshold_share.py $(CHECK_LIBS) --netlist $(TILE_NETLIST) --top longan_tile \
+	    --max-pct $(MAX_SLVT_PCT) --out $(CHECKS)/threshold_share_tile.json
+
+check-threshold-share-top:
+	@rm -f $(CHECKS)/threshold_share_top.json
+	$(CHECK_PYTHON) checks/threshold_share.py $(CHECK_LIBS) --netlist $(TOP_NETLIST) --top longan \
+	    --block-netlist $(TILE_NETLIST) --max-pct $(MAX_SLVT_PCT) --out $(CHECKS)/threshold_share_top.json
+
+# UTILIZATION AND CHANNELS
+# Cells and taps over the core rows of the routed tile, and the gaps between
+# neighbouring tiles in the top's placed database
+LEF_FILES := --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS))
+
+check-utilization-tile:
+	@rm -f $(CHECKS)/utilization_tile.json
+	$(CHECK_PYTHON) checks/floorplan_figures.py utilization --def $(TILE)/final.def $(LEF_FILES) \
+	    --max-pct $(MAX_UTIL_PCT) --name utilization_tile --out $(CHECKS)/utilization_tile.json
+
+check-channels-top:
+	@rm -f $(CHECKS)/channels_top.json
+	$(CHECK_PYTHON) checks/floorplan_figures.py channels --def $(TOP_PLACED).def $(LEF_FILES) --lef $(TILE_LEF) \
+	    --cell longan_tile --count 16 --max-um $(MAX_CHANNEL_UM) --out $(CHECKS)/channels_top.json
+
+# CLOCK TREE AND FLAT TIMING
+# The tile's own tree at the slow corner. Across both levels once the top is
+# routed, with each tile's parasitics read under its instance path.
+LEVEL_TIMING = $(CHECK_PYTHON) checks/level_timing.py --layout-command '$(CHECK_LAYOUT)' --script checks/level_timing.tcl
+FLAT_LEVELS  = --top longan --netlist $(TOP_NETLIST) --netlist $(TILE_NETLIST) \
+    $(addprefix --block-instance ,$(TILE_NAMES)) --max-unannotated $(MAX_UNANNOTATED_FLAT)
+
+check-clock-tile:
+	@rm -f $(CHECKS)/clock_tile.json
+	$(LEVEL_TIMING) clock --name clock_tile --top longan_tile --netlist $(TILE_NETLIST) \
+	    --mode func=$(TILE_SDC) --libs 'slow=$(SLOW_LIBS)' --spef slow=$(TILE_SPEF_SS) \
+	    --max-latency-ps $(MAX_TILE_LATENCY_PS) --max-skew-ps $(MAX_TILE_SKEW_PS) \
+	    --max-unannotated $(MAX_UNANNOTATED_TILE) --work $(CHECKS)/clock_tile --out $(CHECKS)/clock_tile.json
+
+check-clock-top:
+	@rm -f $(CHECKS)/clock_top.json
+	$(LEVEL_TIMING) clock --name clock_top $(FLAT_LEVELS) --mode func=$(TOP_SDC) \
+	    --libs 'slow=$(SLOW_LIBS)' --spef slow=$(TOP_SPEF_SS) --block-spef slow=$(TILE_SPEF_SS) \
+	    --mean-latency-ps $(MEAN_LATENCY_PS) --latency-tolerance-ps $(LATENCY_TOLERANCE_PS) \
+	    --max-skew-ps $(MAX_SKEW_PS) --bank south_bank=u_in_bank. --bank north_bank=u_out_bank. \
+	    --max-bank-spread-ps $(MAX_BANK_SPREAD_PS) --work $(CHECKS)/clock_top --out $(CHECKS)/clock_top.json
+
+check-flat-timing:
+	@rm -f $(CHECKS)/flat_timing.json
+	$(LEVEL_TIMING) flat --name flat_timing $(FLAT_LEVELS) \
+	    --mode func=$(TOP_SDC) --mode shift=constraints/longan_shift.sdc \
+	    --libs 'slow=$(SLOW_LIBS)' --libs 'fast=$(FAST_LIBS)' \
+	    --spef slow=$(TOP_SPEF_SS) --spef fast=$(TOP_SPEF_FF) \
+	    --block-spef slow=$(TILE_SPEF_SS) --block-spef fast=$(TILE_SPEF_FF) \
+	    --work $(CHECKS)/flat_timing --out $(CHECKS)/flat_timing.json
+
+# RECORDED TILE PORTS
+# The bench runs on the RTL while every tile's ports are written down, so
+# that each tile's routed netlist can replay exactly what it saw.
+RECORD_SOURCES := $(RTL) tb/longan_tb.sv checks/tile_recorder.sv checks/tile_record_tb.sv
+$(CHECKS)/record/%/ports.txt: $(RECORD_SOURCES) tests/cases/%/stim.hex tests/cases/%/cfg.hex
+	$(call check_record,$*,$(@D),$(CHECKS)/record/$*.log)
+.PRECIOUS: $(CHECKS)/record/%/ports.txt
+
+REPLAY_FILES = --netlist $(TILE_NETLIST) --package $(PACKAGE) --models $(CHECKS)/tile/cells.v \
+    --bench checks/tile_replay_tb.sv --replay-command '$(CHECK_REPLAY)' --records $(CHECKS)/record
+
+# OPERAND ISOLATION
+# Lane 1 is unselected under the default lane mask, and the masks run holds
+# test phases disabled for a while.
+check-isolation-tile: $(CHECKS)/tile/cells.v $(foreach run,workload masks,$(CHECKS)/record/$(run)/ports.txt)
+	@rm -f $(CHECKS)/isolation_tile.json
+	$(CHECK_PYTHON) checks/isolation.py $(CHECK_LIBS) $(REPLAY_FILES) --lane-run workload --lane 1 \
+	    --mask-run masks --mask-tile 0 --work $(CHECKS)/isolation_tile --out $(CHECKS)/isolation_tile.json
+
+# POWER RATIOS
+# Every tile replays its own ports, and the ratios are of the sums over all
+# sixteen at the typical corner.
+check-power-ratio-tile: $(CHECKS)/tile/cells.v $(foreach run,workload half idle,$(CHECKS)/record/$(run)/ports.txt)
+	@rm -f $(CHECKS)/power_ratio_tile.json
+	$(CHECK_PYTHON) checks/power_ratio.py $(REPLAY_FILES) --layout-command '$(CHECK_LAYOUT)' \
+	    --power-script checks/power.tcl $(addprefix --lib ,$(TYPICAL_LIBS)) --sdc $(TILE_SDC) --spef $(TILE_SPEF_TT) \
+	    --idle-max-pct $(MAX_IDLE_PCT) --half-max-pct $(MAX_HALF_PCT) \
+	    --work $(CHECKS)/power_tile --out $(CHECKS)/power_ratio_tile.json
+
+# The bench's own runs on the routed top with its sixteen tiles
+$(CHECKS)/top/bench.f: CHECK_ALWAYS
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $(CHECKS)/top/cells.v $(TOP_NETLIST) $(TILE_NETLIST) tb/longan_tb.sv) > $@
+
+check-power-ratio-top: $(CHECKS)/top/cells.v $(CHECKS)/top/bench.f
+	@rm -f $(CHECKS)/power_ratio_top.json
+	$(CHECK_PYTHON) checks/power_ratio.py --level top --netlist $(TOP_NETLIST) --netlist $(TILE_NETLIST) --top longan \
+	    --bench-command '$(subst {files},$(abspath $(CHECKS)/top/bench.f),$(CHECK_NETLIST_BENCH))' --cases tests/cases \
+	    --layout-command '$(CHECK_LAYOUT)' --power-script checks/power.tcl $(addprefix --lib ,$(TYPICAL_LIBS)) \
+	    --sdc $(TOP_SDC) --spef $(TOP_SPEF_TT) $(addprefix --block-instance ,$(TILE_NAMES)) --block-spef $(TILE_SPEF_TT) \
+	    --idle-max-pct $(MAX_IDLE_PCT) --half-max-pct $(MAX_HALF_PCT) \
+	    --work $(CHECKS)/power_top --out $(CHECKS)/power_ratio_top.json
+
+# ALL CHECKS
+own-checks: $(foreach check,$(TILE_CHECKS) $(TOP_CHECKS),$(call own_target,$(check)))
+	@$(CHECK_PYTHON) checks/summary.py $(CHECKS) $(TILE_CHECKS) $(TOP_CHECKS)
+
+own-checks-tile: $(foreach check,$(TILE_CHECKS),$(call own_target,$(check)))
+	@$(CHECK_PYTHON) checks/summary.py $(CHECKS) $(TILE_CHECKS)
+
+own-checks-report:
+	@$(CHECK_PYTHON) checks/summary.py $(CHECKS) $(TILE_CHECKS) $(TOP_CHECKS)
+
+# SELF-TESTS
+# Each check runs on a small fixture with a known fault, and must fail on
+# that fault's figure with exit status 1.
+SELFTEST := $(CHECKS)/selftest
+
+# $(call expect_failure,NAME,COMMAND,FAILING LINE)
+define expect_failure
+	@mkdir -p $(SELFTEST)
+	@$(2) > $(SELFTEST)/$(1).txt 2>&1; status=$$?; cat $(SELFTEST)/$(1).txt; \
+	test $$status -eq 1 && grep -q '^FAIL $(3)' $(SELFTEST)/$(1).txt \
+	    || { echo "selftest $(1): the check did not catch the fault in its fixture"; exit 1; }
+	@echo "selftest $(1): caught"
+endef
+
+FIXTURE_NETLIST := tests/fixtures/netlist_faults.v
+TIMING_FIXTURE  := --netlist tests/fixtures/timing_skewed.v --mode func=tests/fixtures/timing_skewed.sdc
+
+selftest-scan-shift:
+	@mkdir -p $(SELFTEST)
+	$(CHECK_PYTHON) checks/scan_chains.py trace $(CHECK_LIBS) --netlist $(FIXTURE_NETLIST) --top fixture_tile --out $(SELFTEST)/chains.json
+	$(CHECK_PYTHON) checks/cell_models.py $(CHECK_LIBS) --netlist $(FIXTURE_NETLIST) --out $(SELFTEST)/cells.v
+	$(call check_scan_shift,$(SELFTEST)/cells.v $(FIXTURE_NETLIST),fixture_tile,2,$$($(CHECK_PYTHON) checks/scan_chains.py cycles --trace $(SELFTEST)/chains.json),$(SELFTEST)/scan_shift.log,)
+	$(call expect_failure,scan_shift,$(CHECK_PYTHON) checks/scan_chains.py judge --trace $(SELFTEST)/chains.json --log $(SELFTEST)/scan_shift.log --chains 2 --name scan_shift_fixture,scan_in\[1\])
+
+selftest-clock-gating:
+	$(call expect_failure,clock_gating,$(CHECK_PYTHON) checks/clock_gating.py $(CHECK_LIBS) --netlist $(FIXTURE_NETLIST) --top fixture_tile --min-pct $(MIN_GATED_PCT),clock_gating_fixture_tile gated_flops_pct)
+
+selftest-threshold-share:
+	$(call expect_failure,threshold_share,$(CHECK_PYTHON) checks/threshold_share.py $(CHECK_LIBS) --netlist $(FIXTURE_NETLIST) --top fixture_tile --max-pct $(MAX_SLVT_PCT),threshold_share_fixture_tile slvt_pct)
+
+selftest-reset-x:
+	@mkdir -p $(SELFTEST)
+	$(call check_simulation,+define+RESET_X_PORTS_ONLY tests/fixtures/reset_x_unreset_read.sv checks/reset_x_tb.sv,reset_x_tb,$(SELFTEST)/reset_x.log)
+	$(call expect_failure,reset_x,$(CHECK_PYTHON) checks/sim_figures.py --log $(SELFTEST)/reset_x.log --figure unknown_after_reset --max 0 --done 'RESETX DONE' --detail UNKNOWN --name reset_x_fixture,reset_x_fixture unknown_after_reset)
+
+selftest-utilization:
+	$(call expect_failure,utilization,$(CHECK_PYTHON) checks/floorplan_figures.py utilization --def tests/fixtures/utilization_over.def $(LEF_FILES) --max-pct $(MAX_UTIL_PCT) --name utilization_fixture,utilization_fixture utilization_pct)
+
+selftest-channels:
+	$(call expect_failure,channels,$(CHECK_PYTHON) checks/floorplan_figures.py channels --def tests/fixtures/channels_wide.def --lef tests/fixtures/tile_outline.lef --cell longan_tile --count 16 --max-um $(MAX_CHANNEL_UM),channels_top channel_max_um)
+
+selftest-clock:
+	$(call expect_failure,clock,$(LEVEL_TIMING) clock --name clock_fixture --top skew_block $(TIMING_FIXTURE) --libs 'slow=$(SLOW_LIBS)' --spef slow=tests/fixtures/timing_skewed.spef --max-latency-ps $(MAX_TILE_LATENCY_PS) --max-skew-ps $(MAX_TILE_SKEW_PS) --max-unannotated 100 --work $(SELFTEST)/clock,clock_fixture skew_ps)
+
+selftest-flat-timing:
+	$(call expect_failure,flat_timing,$(LEVEL_TIMING) flat --name flat_fixture --top skew_top $(TIMING_FIXTURE) --libs 'slow=$(SLOW_LIBS)' --libs 'fast=$(FAST_LIBS)' --spef slow=tests/fixtures/timing_skewed.spef --spef fast=tests/fixtures/timing_skewed.spef --block-instance u_block_0 --block-instance u_block_1 --block-spef slow=tests/fixtures/timing_skewed.spef --block-spef fast=tests/fixtures/timing_skewed.spef --max-unannotated 100 --work $(SELFTEST)/flat,flat_fixture func_slow_setup_wns_ps)
+
+selftest-isolation:
+	$(call expect_failure,isolation,$(CHECK_PYTHON) checks/isolation.py $(CHECK_LIBS) --netlist tests/fixtures/isolation_leak.v --top fixture_lane --units lane --lane-activity tests/fixtures/isolation_leak.saif --work $(SELFTEST)/isolation,isolation_tile error_unit_toggles)
+
+selftest-power-ratio:
+	$(call expect_failure,power_ratio,$(CHECK_PYTHON) checks/power_ratio.py --reports tests/fixtures/power_idle_busy.json --idle-max-pct $(MAX_IDLE_PCT) --half-max-pct $(MAX_HALF_PCT),power_ratio_tile idle_to_full_pct)
+
+OWN_SELFTESTS := selftest-scan-shift selftest-clock-gating selftest-threshold-share selftest-reset-x \
+    selftest-utilization selftest-channels selftest-clock selftest-flat-timing selftest-isolation selftest-power-ratio
+
+own-checks-selftest: $(OWN_SELFTESTS)
+	@echo "own-checks-selftest: $(words $(OWN_SELFTESTS)) faults caught"
+
+.PHONY: CHECK_ALWAYS own-checks own-checks-tile own-checks-report own-checks-selftest $(OWN_SELFTESTS) \
+    $(foreach check,$(TILE_CHECKS) $(TOP_CHECKS),$(call own_target,$(check)))

@@ -1,0 +1,45 @@
+# LIBRARIES AND NETLISTS
+# One mode at one corner. Hardened blocks are read as their own netlists, so
+# the whole hierarchy is timed flat, each block with its own parasitics.
+foreach lib $::env(CHECK_LIBS) {
+    read_liberty $lib
+}
+foreach netlist $::env(CHECK_NETLISTS) {
+    read_verilog $netlist
+}
+link_design $::env(CHECK_TOP)
+
+# CONSTRAINTS AND PARASITICS
+set clock_tree_built 1
+foreach sdc $::env(CHECK_SDC) {
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+read_spef $::env(CHECK_SPEF)
+foreach {instance spef} $::env(CHECK_BLOCK_SPEF) {
+    read_spef -path $instance $spef
+}
+
+report_parasitic_annotation > $::env(CHECK_OUT_DIR)/parasitics.txt
+
+# SLACK
+set out [open $::env(CHECK_OUT_DIR)/slack.txt w]
+foreach {side name} {max setup min hold} {
+    puts $out [format "%s_wns_ps %.2f" $name [expr {1e12 * [sta::worst_slack_cmd $side]}]]
+    puts $out [format "%s_tns_ps %.2f" $name [expr {1e12 * [sta::total_negative_slack_cmd $side]}]]
+}
+close $out
+report_checks -path_delay max -group_path_count 3 > $::env(CHECK_OUT_DIR)/setup_paths.txt
+report_checks -path_delay min -group_path_count 3 > $::env(CHECK_OUT_DIR)/hold_paths.txt
+
+# CLOCK ARRIVAL AT EVERY REGISTER
+# Latency and skew are those of the tree itself, so the derates are taken off.
+unset_timing_derate
+set out [open $::env(CHECK_OUT_DIR)/latency.tsv w]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    foreach clock [get_property $pin clocks] {
+        puts $out [format "%s\t%s\t%.3f" [get_full_name $pin] [get_name $clock] [get_property $pin arrival_max_rise]]
+    }
+}
+close $out
+puts "level timing written to $::env(CHECK_OUT_DIR)"
