@@ -1,0 +1,335 @@
+THREADS ?= 8
+PYTHON  ?= python3
+
+# PLATFORM
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+kit_libs      = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+                  $(firstword $(filter-out %250407.lib.gz,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))))))
+SLOW_LIBS    := $(call kit_libs,SS)
+
+include tools/tools.mk
+
+# A stage that fails leaves no output behind to be taken as done
+.DELETE_ON_ERROR:
+
+# SOURCES
+RTL_DIR ?= rtl
+RTL     := $(RTL_DIR)/lgn_pkg.sv $(filter-out $(RTL_DIR)/lgn_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+BUILD   ?= build
+TILE    := $(BUILD)/tile
+TOP     := $(BUILD)/top
+
+# CONTENT STAMPS
+# A stage depends on the hashes of its inputs, and a hash file is rewritten
+# only when the content differs, so an edit that changes nothing or a fresh
+# checkout redoes no stage. Each level keeps its own stamps.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+$(TILE)/hash/%.sha256: % FORCE
+	$(content_stamp)
+$(TOP)/hash/%.sha256: % FORCE
+	$(content_stamp)
+.PRECIOUS: $(TILE)/hash/%.sha256 $(TOP)/hash/%.sha256
+FORCE:
+tile_hashes = $(addprefix $(TILE)/hash/,$(addsuffix .sha256,$(1)))
+top_hashes = $(addprefix $(TOP)/hash/,$(addsuffix .sha256,$(1)))
+
+LAYOUT_COMMON := flow/common.tcl
+
+# TILE
+TILE_SETTINGS := flow/tile.tcl
+TILE_SDC      := constraints/longan_tile_func.sdc
+tile_stage     = $(call tile_hashes,$(1) $(LAYOUT_COMMON) $(TILE_SETTINGS) $(2))
+
+$(TILE)/synth.v: $(call tile_hashes,$(RTL) $(TILE_SDC) tools/synth.tcl)
+	$(call synthesize,longan_tile,$(TILE),$(TILE_SDC),$(RTL),$(SLOW_LIBS),,,rst_n)
+
+$(TILE)/1_floorplan.odb: $(call tile_stage,flow/floorplan.tcl,$(TILE)/synth.v $(TILE_SDC))
+	$(call layout,$(TILE),$(TILE_SETTINGS),flow/floorplan.tcl,1_floorplan)
+
+$(TILE)/2_pdn.odb: $(call tile_stage,flow/pdn.tcl,$(TILE)/1_floorplan.odb)
+	$(call layout,$(TILE),$(TILE_SETTINGS),flow/pdn.tcl,2_pdn)
+
+$(TILE)/3_scan_swap.odb: $(call tile_stage,flow/scan_swap.tcl,$(TILE)/2_pdn.odb)
+	$(call layout,$(TILE),$(TILE_SETTINGS),flow/scan_swap.tcl,3_scan_swap)
+
+$(TILE)/4_global_place.odb: $(call tile_stage,flow/global_place.tcl,$(TILE)/3_scan_swap.odb $(TILE_SDC))
+	$(call layout,$(TILE),$(TILE_SETTINGS),flow/global_place.tcl,4_global_place)
+
+$(TILE)/5_scan_stitch.odb: $(call tile_stage,flow/scan_stitch.tcl,$(TILE)/4_global_place.odb)
+	$(call layout,$(TILE),$(TILE_SETTINGS),flow/scan_stitch.tcl,5_scan_stitch)
+
+$(TILE)/6_detail_place.odb: $(call tile_stage,flow/detail_place.tcl,$(TILE)/5_scan_stitch.odb $(TILE_SDC))
+	$(call layout,$(TILE),$(TILE_SETTINGS),flow/detail_place.tcl,6_detail_place)
+
+$(TILE)/reports/placed_timing.txt: $(call tile_stage,flow/placed_timing.tcl,$(TILE)/6_detail_place.odb $(TILE_SDC))
+	$(call layout,$(TILE),$(TILE_SETTINGS),flow/placed_timing.tcl,placed_timing)
+	cat $@
+
+$(TILE)/targets.json: $(call tile_stage,flow/dump_targets.tcl,$(TILE)/6_detail_place.odb)
+	$(call layout,$(TILE),$(TILE_SETTINGS),flow/dump_targets.tcl,dump_targets)
+
+tile-synth: $(TILE)/synth.v
+tile-floorplan: $(TILE)/1_floorplan.odb
+tile-pdn: $(TILE)/2_pdn.odb
+tile-scan-swap: $(TILE)/3_scan_swap.odb
+tile-global-place: $(TILE)/4_global_place.odb
+tile-scan-stitch: $(TILE)/5_scan_stitch.odb
+tile-place: $(TILE)/6_detail_place.odb
+tile-timing: $(TILE)/reports/placed_timing.txt
+tile-check-targets: $(TILE)/targets.json
+	$(PYTHON) flow/check_targets.py $< $(TILE_SETTINGS)
+
+$(TILE)/prove/prove.log: $(call tile_hashes,$(TILE)/synth.v $(RTL))
+	$(call prove_netlist,longan_tile,$(TILE),$(RTL),$(SLOW_LIBS))
+tile-equivalence: $(TILE)/prove/prove.log
+
+# TILE BACK END
+# Stages after placement time the slow and the fast corner together
+TILE_CORNERS := flow/corners.tcl
+
+$(TILE)/7_cts.odb: $(call tile_stage,flow/cts.tcl $(TILE_CORNERS) tools/layout_tile.tcl,$(TILE)/6_detail_place.odb $(TILE_SDC))
+	$(call layout,$(TILE),$(TILE_SETTINGS),flow/cts.tcl,7_cts,LAYOUT_HOOK='tools/layout_tile.tcl')
+
+$(TILE)/8_global_route.odb: $(call tile_stage,flow/route.tcl $(TILE_CORNERS),$(TILE)/7_cts.odb $(TILE_SDC))
+	$(call layout,$(TILE),$(TILE_SETTINGS),flow/route.tcl,8_global_route,ROUTE_STEP=global)
+
+$(TILE)/9_route.odb: $(call tile_stage,flow/route.tcl $(TILE_CORNERS),$(TILE)/8_global_route.odb $(TILE_SDC))
+	$(call layout,$(TILE),$(TILE_SETTINGS),flow/route.tcl,9_route,ROUTE_STEP=detail)
+
+$(TILE)/10_fill.odb: $(call tile_stage,flow/fill.tcl,$(TILE)/9_route.odb)
+	$(call layout,$(TILE),$(TILE_SETTINGS),flow/fill.tcl,10_fill)
+
+$(foreach corner,SS TT FF,$(TILE)/spef/10_fill_$(corner).spef) &: $(call tile_stage,flow/extract.tcl,$(TILE)/10_fill.odb)
+	$(call layout,$(TILE),$(TILE_SETTINGS),flow/extract.tcl,extract_10_fill,EXTRACT_STAGE=10_fill)
+
+# The ECO stage runs on every build and its database is the final one
+$(TILE)/11_eco.odb: $(call tile_stage,flow/eco.tcl $(TILE_CORNERS),$(TILE)/10_fill.odb $(TILE)/spef/10_fill_SS.spef $(TILE)/spef/10_fill_FF.spef $(TILE_SDC))
+	$(call layout,$(TILE),$(TILE_SETTINGS),flow/eco.tcl,11_eco)
+
+$(foreach corner,SS TT FF,$(TILE)/spef/11_eco_$(corner).spef) &: $(call tile_stage,flow/extract.tcl,$(TILE)/11_eco.odb)
+	$(call layout,$(TILE),$(TILE_SETTINGS),flow/extract.tcl,extract_11_eco,EXTRACT_STAGE=11_eco)
+
+$(TILE)/final.def $(TILE)/final.odb $(TILE)/final.v $(TILE)/reports/final_summary.txt &: \
+    $(call tile_stage,flow/finish.tcl $(TILE_CORNERS),$(TILE)/11_eco.odb $(TILE)/spef/11_eco_SS.spef $(TILE)/spef/11_eco_FF.spef $(TILE_SDC))
+	$(call layout,$(TILE),$(TILE_SETTINGS),flow/finish.tcl,final)
+	cat $(TILE)/reports/final_timing.txt $(TILE)/reports/final_summary.txt
+
+$(TILE)/final.gds: $(call tile_hashes,flow/gds.py $(TILE)/final.def)
+	$(PYTHON) flow/gds.py $(PLATFORM_DIR) $(TILE)/final.def $@ > $(TILE)/logs/gds.log 2>&1 \
+	    || { tail -5 $(TILE)/logs/gds.log; exit 1; }
+
+# VIEWS
+# The abstract and the timing models for the top and for hand-off, from the
+# final database. Each Liberty file is written with only its own corner loaded.
+TILE_VIEWS := $(TILE)/views/longan_tile.lef $(foreach corner,SS TT FF,$(TILE)/views/longan_tile_$(corner).lib)
+TILE_HANDOFF := $(TILE_VIEWS) $(TILE)/views/longan_tile.gds $(TILE)/views/longan_tile.v \
+    $(foreach corner,SS TT FF,$(TILE)/views/longan_tile_$(corner).spef) \
+    $(TILE)/views/longan_tile_func.sdc $(TILE)/views/longan_tile_shift.sdc
+
+$(TILE)/views/longan_tile.lef: $(call tile_stage,flow/views.tcl,$(TILE)/final.odb)
+	$(call layout,$(TILE),$(TILE_SETTINGS),flow/views.tcl,views_lef,VIEW=lef)
+$(TILE)/views/longan_tile_%.lib: $(call tile_stage,flow/views.tcl,$(TILE)/final.odb $(TILE)/views/longan_tile_%.spef $(TILE_SDC))
+	$(call layout,$(TILE),$(TILE_SETTINGS),flow/views.tcl,views_$*,VIEW=$*)
+$(TILE)/views/longan_tile_%.spef: $(TILE)/spef/11_eco_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(TILE)/views/longan_tile.v: $(TILE)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(TILE)/views/longan_tile.gds: $(TILE)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(TILE)/views/longan_tile_%.sdc: constraints/longan_tile_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+tile-cts: $(TILE)/7_cts.odb
+tile-route: $(TILE)/9_route.odb
+tile-eco: $(TILE)/11_eco.odb
+tile-final: $(TILE)/final.def
+tile-gds: $(TILE)/final.gds
+tile-views: $(TILE_VIEWS)
+tile-handoff: $(TILE_HANDOFF)
+
+# TOP
+TOP_SETTINGS := flow/top.tcl
+TOP_SDC      := constraints/longan_func.sdc
+TOP_ENV      := BLOCK_LEFS='$(TILE)/views/longan_tile.lef' BLOCK_LIBS='$(TILE)/views/longan_tile_SS.lib' \
+    LAYOUT_HOOK='tools/layout_top.tcl'
+top_stage     = $(call top_hashes,$(1) $(LAYOUT_COMMON) $(TOP_SETTINGS) tools/layout_top.tcl $(TILE_VIEWS) $(2))
+
+$(TOP)/synth.v: $(call top_hashes,$(RTL) $(TOP_SDC) tools/synth.tcl $(TILE)/views/longan_tile_SS.lib)
+	$(call synthesize,longan,$(TOP),$(TOP_SDC),$(RTL),$(SLOW_LIBS),$(TILE)/views/longan_tile_SS.lib,longan_tile,rst_n cfg_rst_n)
+
+$(TOP)/1_floorplan.odb: $(call top_stage,flow/floorplan.tcl,$(TOP)/synth.v $(TOP_SDC))
+	$(call layout,$(TOP),$(TOP_SETTINGS),flow/floorplan.tcl,1_floorplan,$(TOP_ENV))
+
+$(TOP)/2_pdn.odb: $(call top_stage,flow/pdn.tcl,$(TOP)/1_floorplan.odb)
+	$(call layout,$(TOP),$(TOP_SETTINGS),flow/pdn.tcl,2_pdn,$(TOP_ENV))
+
+$(TOP)/3_scan_swap.odb: $(call top_stage,flow/scan_swap.tcl,$(TOP)/2_pdn.odb)
+	$(call layout,$(TOP),$(TOP_SETTINGS),flow/scan_swap.tcl,3_scan_swap,$(TOP_ENV))
+
+$(TOP)/4_global_place.odb: $(call top_stage,flow/global_place.tcl,$(TOP)/3_scan_swap.odb $(TOP_SDC))
+	$(call layout,$(TOP),$(TOP_SETTINGS),flow/global_place.tcl,4_global_place,$(TOP_ENV))
+
+$(TOP)/5_scan_stitch.odb: $(call top_stage,flow/scan_stitch.tcl,$(TOP)/4_global_place.odb)
+	$(call layout,$(TOP),$(TOP_SETTINGS),flow/scan_stitch.tcl,5_scan_stitch,$(TOP_ENV))
+
+$(TOP)/6_detail_place.odb: $(call top_stage,flow/detail_place.tcl,$(TOP)/5_scan_stitch.odb $(TOP_SDC))
+	$(call layout,$(TOP),$(TOP_SETTINGS),flow/detail_place.tcl,6_detail_place,$(TOP_ENV))
+
+$(TOP)/reports/placed_timing.txt: $(call top_stage,flow/placed_timing.tcl,$(TOP)/6_detail_place.odb $(TOP_SDC))
+	$(call layout,$(TOP),$(TOP_SETTINGS),flow/placed_timing.tcl,placed_timing,$(TOP_ENV))
+	cat $@
+
+$(TOP)/targets.json: $(call top_stage,flow/dump_targets.tcl,$(TOP)/6_detail_place.odb)
+	$(call layout,$(TOP),$(TOP_SETTINGS),flow/dump_targets.tcl,dump_targets,$(TOP_ENV))
+
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/1_floorplan.odb
+top-pdn: $(TOP)/2_pdn.odb
+top-scan-swap: $(TOP)/3_scan_swap.odb
+top-global-place: $(TOP)/4_global_place.odb
+top-scan-stitch: $(TOP)/5_scan_stitch.odb
+top-place: $(TOP)/6_detail_place.odb
+top-timing: $(TOP)/reports/placed_timing.txt
+top-check-targets: $(TOP)/targets.json
+	$(PYTHON) flow/check_targets.py $< $(TOP_SETTINGS)
+
+# TOP BACK END
+# Stages after placement time the slow and the fast corner, each with the
+# tile's view of that corner. The tree allows for the latency that the
+# tile's own routed run measured.
+TOP_BACK_ENV := $(TOP_ENV) BLOCK_LIBS_FAST='$(TILE)/views/longan_tile_FF.lib' \
+    TILE_SUMMARY='$(TILE)/reports/final_summary.txt'
+
+$(TOP)/7_cts.odb: $(call top_stage,flow/top_cts.tcl flow/top_corners.tcl flow/sweep_dead.tcl,$(TOP)/6_detail_place.odb $(TOP_SDC) $(TILE)/reports/final_summary.txt)
+	$(call layout,$(TOP),$(TOP_SETTINGS),flow/top_cts.tcl,7_cts,$(TOP_BACK_ENV))
+	cat $(TOP)/reports/clock_tree.txt
+
+$(TOP)/8_global_route.odb: $(call top_stage,flow/top_route.tcl flow/top_corners.tcl flow/corners.tcl,$(TOP)/7_cts.odb $(TOP_SDC))
+	$(call layout,$(TOP),$(TOP_SETTINGS),flow/top_route.tcl,8_global_route,$(TOP_BACK_ENV) ROUTE_STEP=global)
+
+$(TOP)/9_route.odb: $(call top_stage,flow/top_route.tcl flow/top_corners.tcl flow/corners.tcl,$(TOP)/8_global_route.odb $(TOP_SDC))
+	$(call layout,$(TOP),$(TOP_SETTINGS),flow/top_route.tcl,9_route,$(TOP_BACK_ENV) ROUTE_STEP=detail)
+
+$(foreach corner,SS TT FF,$(TOP)/spef/9_route_$(corner).spef) &: $(call top_stage,flow/extract.tcl,$(TOP)/9_route.odb)
+	$(call layout,$(TOP),$(TOP_SETTINGS),flow/extract.tcl,extract_9_route,$(TOP_ENV) EXTRACT_STAGE=9_route)
+
+$(TOP)/final.def $(TOP)/final.odb $(TOP)/final.v &: \
+    $(call top_stage,flow/top_eco.tcl flow/top_corners.tcl flow/corners.tcl,$(TOP)/9_route.odb $(TOP)/spef/9_route_SS.spef $(TOP)/spef/9_route_FF.spef $(TOP_SDC) constraints/longan_shift.sdc)
+	$(call layout,$(TOP),$(TOP_SETTINGS),flow/top_eco.tcl,10_eco,$(TOP_BACK_ENV))
+
+top-cts: $(TOP)/7_cts.odb
+top-global-route: $(TOP)/8_global_route.odb
+top-route: $(TOP)/9_route.odb
+top-final: $(TOP)/final.def
+
+# Parasitics of the final top, for flat timing and the own checks
+$(foreach corner,SS TT FF,$(TOP)/spef/final_$(corner).spef) &: $(call top_stage,flow/extract.tcl,$(TOP)/final.odb)
+	$(call layout,$(TOP),$(TOP_SETTINGS),flow/extract.tcl,extract_final,$(TOP_ENV) EXTRACT_STAGE=final)
+top-spef: $(TOP)/spef/final_SS.spef
+
+# The tile's own GDS goes into the top's, each copy by its LEF abstract
+$(TOP)/final.gds: $(call top_stage,flow/gds.py,$(TOP)/final.def $(TILE)/views/longan_tile.lef $(TILE)/final.gds)
+	$(PYTHON) flow/gds.py $(PLATFORM_DIR) $(TOP)/final.def $@ $(TILE)/views/longan_tile.lef $(TILE)/final.gds \
+	    > $(TOP)/logs/gds.log 2>&1 || { tail -5 $(TOP)/logs/gds.log; exit 1; }
+top-gds: $(TOP)/final.gds
+
+# CHECKS
+# The target check must fail on a pin put on the wrong edge, for that reason alone
+check-targets-selftest:
+	@mkdir -p $(TILE)
+	@$(PYTHON) flow/check_targets.py tests/fixtures/targets_pin_on_wrong_edge.json $(TILE_SETTINGS) \
+	    > $(TILE)/check_targets_selftest.txt; status=$$?; cat $(TILE)/check_targets_selftest.txt; \
+	test $$status -eq 1 \
+	    && test "$$(grep -c '^FAIL' $(TILE)/check_targets_selftest.txt)" -eq 1 \
+	    && grep -q '^FAIL pin in_data\[5\] on the north edge, planned south$$' $(TILE)/check_targets_selftest.txt \
+	    || { echo "check-targets-selftest: the checker did not catch the misplaced pin"; exit 1; }
+	@echo "check-targets-selftest: 1 passed, 0 failed"
+
+# PLACED NETLIST
+$(TILE)/6_detail_place.v: $(call tile_stage,flow/write_netlist.tcl,$(TILE)/6_detail_place.odb)
+	$(call layout,$(TILE),$(TILE_SETTINGS),flow/write_netlist.tcl,write_netlist,STAGE=6_detail_place)
+
+$(TILE)/prove_placed/prove.log: $(call tile_hashes,$(TILE)/6_detail_place.v $(RTL))
+	$(call prove_placed,longan_tile,$(TILE),$(RTL),$(SLOW_LIBS),$(TILE)/6_detail_place.v,$(TILE)/prove_placed)
+tile-equivalence-placed: $(TILE)/prove_placed/prove.log
+
+# CONTINUOUS INTEGRATION
+# The tile is placed and its netlist proved against the RTL, and both levels'
+# constraints are held to their limits before routing. The top is judged on
+# a netlist synthesized with the tile as a black box, so that no tile needs
+# routing first.
+SIGNOFF ?= signoff
+CI      := $(BUILD)/ci
+
+ci-flow: tile-equivalence-placed tile-check-targets check-targets-selftest ci-early-tile ci-early-top
+	@echo "ci-flow: placed, proved and checked"
+
+ci-early-tile: $(TILE)/6_detail_place.odb
+	$(SIGNOFF) run signoff/longan_tile.toml --early $(TILE)/6_detail_place.def --out $(CI)/early_tile
+
+$(CI)/top/synth.v: $(call top_hashes,$(RTL) $(TOP_SDC) tools/synth.tcl)
+	$(call synthesize,longan,$(CI)/top,$(TOP_SDC),$(RTL),$(SLOW_LIBS),,longan_tile,rst_n cfg_rst_n)
+
+ci-early-top: $(CI)/top/synth.v
+	$(SIGNOFF) run signoff/longan.toml --early $< --out $(CI)/early_top -D tile=$(CI)/no_tile
+
+.PHONY: FORCE check-targets-selftest ci-flow ci-early-tile ci-early-top tile-equivalence-placed \
+    tile-synth tile-floorplan tile-pdn tile-scan-swap tile-global-place tile-scan-stitch tile-place \
+    tile-timing tile-views tile-check-targets tile-equivalence \
+    tile-cts tile-route tile-eco tile-final tile-gds tile-handoff \
+    top-synth top-floorplan top-pdn top-scan-swap top-global-place top-scan-stitch top-place \
+    top-timing top-check-targets top-cts top-global-route top-route top-final top-gds top-spef
+
+# TESTBENCH AND MODEL
+-include tb/bench.mk
+-include model/model.mk
+-include checks/checks.mk
+
+# TEST COMMAND
+# The cases must be current, the model's own tests pass, the design and the
+# bench pass sign-off with coverage and the mutants, and the tile's flow
+# places, proves and checks.
+ci: check-cases model-test ci-function ci-flow check-targets-selftest own-checks-selftest
+	@echo "ci: 6 passed, 0 failed"
+
+ci-function:
+	$(SIGNOFF) run signoff/longan.toml --only lock,design,bench,coverage,mutants --out $(CI)/function
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on the tile and
+# then the top, and the own checks. A failure here is the next work.
+signoff: tile-handoff top-gds
+	$(SIGNOFF) run signoff/longan_tile.toml
+	$(SIGNOFF) run signoff/longan.toml
+	$(MAKE) own-checks
+
+.PHONY: ci ci-function signoff
+
+# PICTURES
+# Small pictures of the routed levels for the documents, drawn by OpenROAD.
+OPENROAD ?= openroad
+$(TILE)/tile.png: $(TILE)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' BUILD_DIR='$(TILE)' LEVEL_SETTINGS='$(TILE_SETTINGS)' \
+	PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=640 $(OPENROAD) -no_splash -exit flow/picture.tcl > $(TILE)/logs/picture.log 2>&1
+
+$(TOP)/top.png: $(TOP)/final.def $(TILE)/views/longan_tile.lef flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' BUILD_DIR='$(TOP)' LEVEL_SETTINGS='$(TOP_SETTINGS)' \
+	BLOCK_LEFS='$(TILE)/views/longan_tile.lef' PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=640 \
+	$(OPENROAD) -no_splash -exit flow/picture.tcl > $(TOP)/logs/picture.log 2>&1
+
+pictures: $(TILE)/tile.png $(TOP)/top.png
+	cp $(TILE)/tile.png doc/tile.png
+	cp $(TOP)/top.png doc/top.png
+
+.PHONY: pictures

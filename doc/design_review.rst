@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it and recomputing its budgets. Each finding
+below has its failing case, the fix now in the specification, and the test
+or run that covers it. A finding whose run is not possible yet stays open
+with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 25 25 10
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - R1
+     - high
+     - A two-cycle Newton normalization inside the matrix recurrence allows an update only every third cycle, and outside it the loop runs away above \|a\|^2 + \|b\|^2 = 3.
+     - One-cycle accumulate, with the correction -kappa e a / 2 from the state two cycles older, e clipped to [-1/2, 1], kappa = 1/4.
+     - Model test at input scales 0.95, 1.00 (noise) and 1.05, asserting 1 - 2^-6 <= \|a\|^2 + \|b\|^2 <= 1 + 2^-6 on every set after convergence; bench ``workload`` and ``saturation``.
+     - closed: model test of the norm at the three scales passes, and the bench runs pass on the RTL (commit 967865e)
+   * - R2
+     - high
+     - 8 phases at 1/256 turn span +-4.9 degrees, and laser noise over the loop delay has sigma about 6.5 degrees at 100 kHz.
+     - Tolerated linewidth and offset stated; step fixed from a model run over the 26-cycle worst case, 1/64 turn.
+     - Model study at 100 and 200 kHz and 0, 10 and 30 MHz (winner histogram, edge hits, slips); bench ``offset``.
+     - closed: study at eight and nine phases, no slips, 1.3 to 2.3% edge hits at 100 kHz (run record of the step study)
+   * - R3
+     - high
+     - Rotating by the in-quadrant phase alone makes a carrier at 0x3FA5 turn the frame every few tens of cycles.
+     - Full-circle cos and sin from the quarter-wave table; a frame quadrant Q with hysteresis at +-(1/8 + 1/32) turn.
+     - Model test and bench ``quadrant``: no flag in 10,000 cycles at 0x3FA5, one flag per quarter turn at 20 MHz.
+     - closed: model test and bench quadrant pass (967865e)
+   * - R4
+     - medium
+     - At 10 MHz the wrapped window terms come from another coefficient set and pull the argmin by a step; at half rate the previous block's terms were zeroed.
+     - Wrapped vectors shifted by the loop phase's change in whole steps, vacated entries not valid; the wrap register holds the last valid block.
+     - Model test at 10 MHz without noise against a one-phase search; bench ``offset`` and ``half``.
+     - closed: bench offset and half pass; at 10 MHz the whole-step shift matches a one-phase search on tiles 0, 1, 14 and 15 only 85% of the time (99% at 30 MHz), with decisions unharmed
+   * - R5
+     - low
+     - A table of sin(i/64 quarter turn) has no entry 64, so phase 0 gives cos = sin = 0.
+     - Entries at sin((i + 1/2) quarter turn / 64), cosine read at 63 - i.
+     - Model test at 0x0000, 0x00FF, 0x3F00 and 0x3FFF; the same phases in bench ``zeros``.
+     - closed: model test and bench zeros pass (967865e)
+   * - R6
+     - high
+     - Clock gates enabled by valid alone keep reset from the loop state when ``eq_valid`` is low, and a random start with \|a\|^2 + \|b\|^2 >= 5 never recovers.
+     - Reset loads the loop and coefficient registers at both levels with every gate open, held at least 8 cycles; the clipped correction of R1.
+     - Four-state simulation with ``eq_valid`` low through reset; model random-start test; bench ``core_reset`` at both parities.
+     - closed: own four-state check reads no unknown control output or loop state after reset (43856ab); model random-start test and bench core_reset pass
+   * - R7
+     - high
+     - After a mask change, lanes and test phases were used before their first fresh values arrived.
+     - Enables sampled with the symbol and carried; reduction by the carried ``grad_valid``; a phase counts only where all five terms had it enabled.
+     - Bench ``masks`` (0x1111 to 0x3333, 0xFF to 0x7F to 0xFF), bit-exact against the model.
+     - closed: bench masks passes (967865e)
+   * - R8
+     - high
+     - A quadrant change delayed by a fixed latency can land on an invalid output cycle and be lost.
+     - Q travels with the valid bits; the flag is raised on the first valid output in the new quadrant.
+     - Bench ``half``, ``gaps`` and ``core_reset`` (both parities).
+     - closed: bench half, gaps and core_reset pass (967865e)
+   * - R9
+     - medium
+     - A toggle handshake reset on one side only loads or skips shadows by the parity of earlier commits, and a write after a commit could be swept into it.
+     - Four-phase handshake, each side cleared by the other's synchronized reset, a sticky ``DEFAULTS`` bit, and ``reg_ack`` after the core's load.
+     - Bench ``core_reset`` and ``cfg_reset`` after odd and even commits; bench ``regs`` with a write right after a commit.
+     - closed: bench core_reset (commits in reset, odd and even counts), cfg_reset and regs pass (967865e)
+   * - R10
+     - medium
+     - With ties to the lowest index, a block of valid zeros gives a constant phase kick that ramps the frequency.
+     - Offsets that include zero, ties to the smallest offset.
+     - Model test and bench ``zeros``: 2,000 cycles of zeros, then 16QAM.
+     - closed: model test and bench zeros pass (967865e)
+   * - R11
+     - medium
+     - The tiles left reset two edges after the top, so the south bank accepted symbols that the tiles then cleared.
+     - One path of equal depth from the synchronizer to every core register; first accepted edge stated.
+     - Bench ``core_reset`` with ``eq_valid`` high across the release.
+     - closed: bench core_reset checks the first accepted edge (967865e)
+   * - R12
+     - medium
+     - Clock gating alone left the error unit and disabled rotators toggling.
+     - Error-unit input registers enabled by valid and the lane's enable; AND gates on each rotator's input.
+     - Per-net toggle counts from the workload on the routed netlist.
+     - open: on the routed tile the error unit and disabled rotators read 0 toggles, and one enable net 2 toggles (own isolation check at 7cd3b24)
+   * - R13
+     - high
+     - A tile sized at 58% of its synthesized area lands at 62 to 71% after the clock tree and repair.
+     - Size from the routed area (x 1.2 / 0.58) and freeze the outline from the first routed tile.
+     - First routed tile's utilization.
+     - open: the first routed tile of nine phases reads 60.3%; the outline for 58% is derived and waits for the outline freeze
+   * - R14
+     - medium
+     - The 595 ps insertion delay was not split, and a stock tile tree can reach 480 ps.
+     - Tile tree at most 280 ps, skew 50 ps in the tile and 50 ps in the top, banks within 25 ps of their mean.
+     - Tile clock latency after its tree; flat timing of the top.
+     - closed: tile 152 ps with 16 ps skew (sign-off at 48387ba); flat 584.4 ps mean and 68.5 ps skew over 75,131 registers (own flat timing, top of 811c241); the north bank misses its 25 ps by one register
+   * - R15
+     - medium
+     - A 1% / 2% IR split does not hold with one feed point per bump.
+     - 0.6% in the tile, 2.4% in the top, bumps at 50 um or less with spread feed points.
+     - Sign-off's static drop on the tile and the top.
+     - open: the tile reads 0.31% and 0.38% (sign-off at 48387ba), the top 6.9% and 14.5% against 2.4% (sign-off at 4502f7d)
+   * - R16
+     - low
+     - Control pins on the edge nearest the control column face away from it in mirrored tiles.
+     - Control pins at the centre of the tile's north edge.
+     - Net lengths of the gradient and broadcast nets after pin placement; top slack at global route.
+     - closed: the routed top meets hold and its gradient buses close; the broadcast to the far tiles is the narrowest path (run record of the top routing)
+   * - R17
+     - low
+     - The budget table called the cell limits ceilings, but the size check allows 1.5 times them.
+     - Text corrected.
+     - Size check in sign-off.
+     - closed: the size check passes at both levels

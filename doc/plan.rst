@@ -1,0 +1,558 @@
+Longan-PPT specification
+========================
+
+Longan-PPT tracks the polarization and the carrier phase of one digital
+subcarrier in a 400G DP-16QAM receiver. The subcarrier runs at 14.96 GBd and
+the core clock at a sixteenth of that, 935 MHz, so sixteen identical tiles each
+take one dual-polarization symbol per cycle. A control top reduces the tiles'
+gradients, updates a shared special-unitary 2x2 matrix and a common phase, and
+broadcasts the new coefficients to every tile. The method follows two
+published synchronous QPSK receivers: joint phase estimation of both
+polarizations over a window of 2N+1 = 5 symbols (Noé et al., "Realtime
+synchronous QPSK transmission with DFB lasers", section 2, and Pfau et al.,
+"Polarization-multiplexed 2.8 Gbit/s synchronous QPSK transmission with
+real-time digital polarization tracking", section "Polarization-multiplexed
+QPSK setup"), a matrix updated from a subset of the parallel lanes (Pfau et
+al., section "Discussion"), and differential quadrant decoding downstream
+(Noé et al., section 2).
+
+The block is hardened as an ASAP7 macro with two levels, ``longan`` (the top)
+and ``longan_tile`` (sixteen instances). The ports, the register map and the
+behaviour seen at them are in the interface notes (Longan-PPT interface).
+
+Formats
+-------
+
+Every quantity is a two's-complement integer. We write the real value next to
+the integer where it helps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bits
+     - scale
+   * - input component (x_i, x_q, y_i, y_q)
+     - 8
+     - 16QAM levels at -48, -16, 16 and 48
+   * - matrix output y, rotated symbol r, candidate u, winner z
+     - 9
+     - as the input
+   * - coefficient (a, b, cos, sin, test rotations)
+     - 12
+     - Q1.10, 1.0 = 1024
+   * - phase
+     - 16
+     - turns, 65536 = one turn, wrapping
+   * - symbol distance D
+     - 12
+     - unsigned
+   * - window sum S
+     - 15
+     - unsigned
+   * - error e
+     - 6
+     - as the input
+   * - error in the matrix frame e_y
+     - 7
+     - as the input
+   * - gradient
+     - 16
+     - see below
+   * - soft symbol component
+     - 6
+     - a quarter of the input scale, levels at -12, -4, 4 and 12
+
+Two functions define every rounding in the design.
+
+- ``rnd(v, s)`` divides by 2^s and rounds to nearest, ties away from zero:
+  ``sign(v) * floor((|v| + 2^(s-1)) / 2^s)`` for s >= 1, and ``v`` for s = 0.
+- ``sat(v, w)`` clamps to the signed w-bit range [-2^(w-1), 2^(w-1) - 1].
+
+A product or a sum of products is always computed exactly, then rounded once,
+then saturated. Nothing is rounded before the sum.
+
+Complex values are written a = a_re + j a_im. A symbol's two polarizations are
+x1 = x_i + j x_q and x2 = y_i + j y_q.
+
+Tile datapath
+-------------
+
+Matrix
+~~~~~~
+
+The tile applies y = J x with J = [[a, b], [-conj(b), conj(a)]]:
+
+::
+
+   y1_re = sat(rnd( a_re x1_re - a_im x1_im + b_re x2_re - b_im x2_im, 10), 9)
+   y1_im = sat(rnd( a_re x1_im + a_im x1_re + b_re x2_im + b_im x2_re, 10), 9)
+   y2_re = sat(rnd(-b_re x1_re - b_im x1_im + a_re x2_re + a_im x2_im, 10), 9)
+   y2_im = sat(rnd(-b_re x1_im + b_im x1_re + a_re x2_im - a_im x2_re, 10), 9)
+
+Rotation
+~~~~~~~~
+
+The tile rotates both polarizations back by the applied angle phi,
+r = y (cos - j sin), with cos and sin from the broadcast:
+
+::
+
+   r_re = sat(rnd(y_re cos + y_im sin, 10), 9)
+   r_im = sat(rnd(y_im cos - y_re sin, 10), 9)
+
+Phase search
+~~~~~~~~~~~~
+
+There are N = ``TEST_PHASES`` test phases. Test phase k (0 <= k < N) has the
+offset o_k = k - floor(N/2) steps, and the step is 1/64 turn (1024 phase
+units). Its constants are C_k = round(1024 cos(2 pi o_k / 64)) and
+S_k = round(1024 sin(2 pi o_k / 64)), rounded half away from zero (C = 1024
+and S = 0 at offset 0). The candidate of phase k rotates r back by its offset:
+
+::
+
+   u_re = sat(rnd(r_re C_k + r_im S_k, 10), 9)
+   u_im = sat(rnd(r_im C_k - r_re S_k, 10), 9)
+
+A test phase whose enable is clear has its rotator input forced to zero and
+its candidate and distance registers hold, so nothing in it toggles.
+
+The slicer maps a component v to the nearest 16QAM level, and a value on a
+boundary goes to the level above it: d = 48 for v >= 32, 16 for 0 <= v < 32,
+-16 for -32 <= v < 0, and -48 for v < -32. The distance of one symbol at phase k sums
+the four components of both polarizations:
+
+::
+
+   D_k = sum over the four components of min(|v - d(v)|, 31)^2      (0 to 3844)
+
+Window
+~~~~~~
+
+Each tile exchanges its distance vector (D_k and one valid bit for each k)
+with the two tiles on either side. The valid bit of phase k is the symbol's
+valid AND the phase's enable, both as sampled with the symbol. The window sum
+of phase k adds the five distances of the previous two, the own and the next
+two symbols:
+
+::
+
+   S_k = D_k(prev2) + D_k(prev1) + D_k(own) + D_k(next1) + D_k(next2)
+
+Phase k is eligible when all five of its valid bits are set. The window wraps
+across the block boundary, as described under the loop below.
+
+Decision
+~~~~~~~~
+
+The winner is the eligible phase with the smallest S_k. A tie goes to the
+phase with the smaller offset magnitude and, at equal magnitudes, to the
+negative offset, so the preference order is 0, -1, +1, -2, +2 and so on. When
+no phase is eligible, the winner is the zero offset, k = floor(N/2), and the
+tile's gradients are not valid for that symbol.
+
+The winning candidate is z = u_k of the winner, and d is its slice. The soft
+symbol is ``sat(rnd(z, 2), 6)`` for each component, in the input's component
+order.
+
+Error and gradients
+~~~~~~~~~~~~~~~~~~~
+
+The error is taken in the candidate frame, ``e = sat(d - z, 6)`` for each
+component. It is turned back into the matrix output frame by the applied angle
+and the winner's offset, w = (cos + j sin)(C_k + j S_k):
+
+::
+
+   w_re   = sat(rnd(cos C_k - sin S_k, 10), 12)
+   w_im   = sat(rnd(sin C_k + cos S_k, 10), 12)
+   ey_re  = sat(rnd(e_re w_re - e_im w_im, 10), 7)
+   ey_im  = sat(rnd(e_re w_im + e_im w_re, 10), 7)
+
+Here cos and sin are the broadcast values that rotated this symbol. With ey1
+and ey2 for the two polarizations and x1 and x2 the symbol as it entered the
+tile, the matrix gradients are g_a = ey1 conj(x1) + conj(ey2) x2 and
+g_b = ey1 conj(x2) - conj(ey2) x1:
+
+::
+
+   g_a_re = sat(rnd( ey1_re x1_re + ey1_im x1_im + ey2_re x2_re + ey2_im x2_im, 1), 16)
+   g_a_im = sat(rnd( ey1_im x1_re - ey1_re x1_im + ey2_re x2_im - ey2_im x2_re, 1), 16)
+   g_b_re = sat(rnd( ey1_re x2_re + ey1_im x2_im - ey2_re x1_re - ey2_im x1_im, 1), 16)
+   g_b_im = sat(rnd( ey1_im x2_re - ey1_re x2_im - ey2_re x1_im + ey2_im x1_re, 1), 16)
+
+The phase gradient is taken against the loop's phase, so it holds the
+winner's offset as well as the residual angle between z and d, summed over
+both polarizations:
+
+::
+
+   g_phase = sat(1024 o_k + 2 (Im(z1 conj(d1)) + Im(z2 conj(d2))), 16)
+   Im(z conj(d)) = z_im d_re - z_re d_im
+
+The factor 2 converts the residual to phase units: for 16QAM at this scale the
+mean of |d|^2 is 2560 per polarization, and one radian is 10430 phase units,
+so 2 x 2 x 2560 = 10240 is within 2% of it.
+
+A tile's gradient is valid when the symbol was valid, its lane was selected
+(``ctl_grad_en`` as sampled with the symbol) and a phase was eligible. When it
+is not valid, the gradient registers hold.
+
+Loop
+----
+
+Reduction
+~~~~~~~~~
+
+The top registers the sixteen gradients and sums those whose carried
+``grad_valid`` is set, giving G_a, G_b (complex) and G_p, each exact in 20
+bits. The loop updates on a cycle whose reduced set holds at least one valid
+lane, unless ``CTRL.FREEZE`` is set. On any other cycle the loop state holds,
+so with valid low the loop is frozen.
+
+Matrix
+~~~~~~
+
+The matrix state A = (A_re, A_im) and B = (B_re, B_im) is kept in Q2.18 with
+20 bits, and the broadcast coefficient is its rounding, K = sat(rnd(A, 8), 12).
+An update is a one-cycle accumulate:
+
+::
+
+   A <- sat(A + rnd(G_a, MU_A) + Ca, 20)
+   B <- sat(B + rnd(G_b, MU_B) + Cb, 20)
+
+for each real part. The normalization correction C = -kappa e K / 2 with
+kappa = 1/4 is computed outside the recurrence, in a two-stage pipeline that
+runs on every cycle from the state two cycles older than the one it corrects:
+
+::
+
+   s  = Ka_re^2 + Ka_im^2 + Kb_re^2 + Kb_im^2        from K = round of the state
+   e  = min(max(rnd(s, 10) - 1024, -512), 1024)       |a|^2 + |b|^2 - 1 in Q.10, clipped to [-1/2, 1]
+   C  = -rnd(e K, 5)                                  for each of the four parts, in state units
+
+In register terms: the squares register s(t) and the coefficient register K(t)
+both take the state of cycle t-1, the correction register C(t) takes s(t-1)
+and K(t-1), and the update at edge u uses C(u-1), which comes from the state
+of cycle u-3. The update applies the correction only on update cycles. The
+pipeline's gain of 1/8 per update with a two-cycle delay converges from any
+state that the 20-bit state can hold (design review R1 and R6).
+
+Phase
+~~~~~
+
+The phase loop is of second order. F is the frequency in units of 2^-8 phase
+units per update (24 bits, saturating) and P the 16-bit loop phase:
+
+::
+
+   F <- sat(F + rnd(G_p * 256, KI), 24)
+   P <- (P + rnd(F, 8) + rnd(G_p, KP)) mod 2^16
+
+Both use the values before the update, and P's add is a 16-bit wrapping
+add that closes in one cycle.
+
+Frame quadrant and the sine table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps a frame quadrant Q (2 bits) beside P. The applied angle is
+A_ph = P - Q x 0x4000, taken as a signed 16-bit value. On every cycle the
+sine stage compares it with 1/8 + 1/32 turn (0x2800): above 0x2800, Q steps
+up by one and the applied angle down by a quarter turn; below -0x2800, Q steps
+down and the angle up. At most one step is taken per cycle. The hysteresis
+keeps loop dither near a quadrant edge from turning the frame (design review
+R3). Because 16QAM is symmetric under a quarter turn, a step changes no
+distance, decision or gradient.
+
+The table holds T[i] = round(1024 sin(2 pi (i + 1/2) / 256)) for i = 0 to 63
+(13, 38, ... 1023, 1024). With the applied angle's quadrant q = bits 15:14
+and i = bits 13:8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - cos
+     - sin
+   * - 0
+     - T[63 - i]
+     - T[i]
+   * - 1
+     - -T[i]
+     - T[63 - i]
+   * - 2
+     - -T[63 - i]
+     - -T[i]
+   * - 3
+     - T[i]
+     - -T[63 - i]
+
+No index reaches 64, so phase 0x0000 gives cos = 1024 and sin = 13 (design
+review R5). The reset coefficients are these values: a = 1024, b = 0,
+cos = 1024, sin = 13.
+
+Window wrap
+~~~~~~~~~~~
+
+Tile t's neighbours are t-2, t-1, t+1 and t+2 of the same block, except at
+the block boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile
+     - prev2
+     - prev1
+     - next1
+     - next2
+   * - 0
+     - 14, held block
+     - 15, held block
+     - 1
+     - 2
+   * - 1
+     - 15, held block
+     - 0
+     - 2
+     - 3
+   * - 14
+     - 12
+     - 13
+     - 15
+     - 0, next block
+   * - 15
+     - 13
+     - 14
+     - 0, next block
+     - 1, next block
+
+The held block is the last valid block before the own one. The top keeps the
+``win_out`` vectors of tiles 14 and 15 in a register (``port_win_wrap``) that
+loads only for a valid block, together with that block's loop phase. The next
+block comes from ``win_out_early`` of tiles 0 and 1. Both were computed with
+another coefficient set, so the top shifts them by the loop phase that moved
+between the two sets, in whole steps:
+
+::
+
+   delta   = rnd(signed16(P_own - P_source), 10)
+   entry k of the shifted vector = entry k + delta of the source,
+                                    not valid where k + delta is outside 0 .. N-1
+
+P is the loop phase of the set (not the applied angle), so a frame step does
+not count. The next block's entries are not valid when that block was not
+valid.
+
+Pipeline and latency
+--------------------
+
+No stage stalls. Each stage's registers are enabled by its valid, and the
+enables (``ctl_grad_en``, ``ctl_phase_en``) are sampled with the symbol and
+carried with it. Counting the edge at which the tile's input register takes a
+block as cycle 0, the registers load at these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - unit
+   * - -1
+     - south bank (``eq_`` captured)
+     - ``port_in_bank``
+   * - 0
+     - tile input, enables; coefficients in effect
+     - ``longan_tile``
+   * - 2
+     - matrix output y
+     - ``tile_mix``
+   * - 4
+     - rotated symbol r
+     - ``tile_rotate``
+   * - 5
+     - candidates u
+     - ``tile_search``
+   * - 6
+     - distances, ``win_out_early``
+     - ``tile_search``
+   * - 7
+     - ``win_out``
+     - ``tile_window``
+   * - 8
+     - neighbours' vectors at the pins, own vector delayed
+     - ``tile_window``
+   * - 9
+     - window sums S
+     - ``tile_window``
+   * - 12
+     - winner, decision, offset
+     - ``tile_decide``
+   * - 13
+     - ``out_`` soft symbol
+     - ``tile_decide``
+   * - 14
+     - ``grad_``
+     - ``tile_error``
+   * - 14
+     - north bank (``soft_`` driven)
+     - ``port_out_bank``
+   * - 15
+     - gradients at the control
+     - ``ctrl_reduce``
+   * - 17
+     - reduced sums
+     - ``ctrl_reduce``
+   * - 18
+     - loop state (A, B, F, P)
+     - ``ctrl_matrix``, ``ctrl_phase``
+   * - 19
+     - coefficient register K, cos, sin and Q
+     - ``ctrl_broadcast``, ``ctrl_sincos``
+   * - 20
+     - tiles' coefficient registers
+     - ``longan_tile``
+
+A symbol taken by the south bank at edge c leaves on ``soft_`` after edge
+c + 15. The gradients of the block that entered the tiles at edge 0 are in
+the coefficients that the tiles use from edge 20, so the loop takes 20 of its
+26 allowed cycles. The spare six are for stages that timing closure adds.
+
+The cos and sin that rotate a block are those in effect when it entered the
+tile, and the tile carries them with the block to the rotation and the error
+unit. The frame quadrant Q of a block is the Q that the sine stage used for
+its cos and sin. Q travels with the valid bits to the north bank.
+``soft_qjump`` is high on a valid output whose Q differs from that of the last
+valid output, so a step is never lost in a gap (design review R8).
+
+Test-phase step
+---------------
+
+The step must cover the phase that the lasers and the residual frequency
+offset move during the loop's delay. At the full 26 cycles (416 symbols,
+27.8 ns), a combined linewidth of 100 kHz gives a Wiener phase with
+sigma^2 = 2 pi x 100 kHz x 27.8 ns, sigma = 0.13 rad or 7.6 degrees. Nine
+phases at 1/64 turn span +-22.5 degrees around the loop's phase, about
+3 sigma, and the window across one block at a 30 MHz offset spans 10.8
+degrees, which the per-tile search absorbs. The count of nine was set after
+the first synthesis to bring the tile nearest its planned size (run record
+on the tile's size); eight were planned, and would reach only +16.9 degrees
+on the positive side. We tolerate a
+combined linewidth of 100 kHz and a residual offset of 30 MHz. The model's
+study of winner histograms, edge hits and cycle slips is in the run record
+for the step.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle. The tiles stand in a 4 by 4 array in ring
+order, so that each symbol's window neighbours are adjacent tiles and every
+``win_`` link crosses at most two tile pitches. With columns 0 to 3 from the
+west and rows 0 to 3 from the south, tiles 0 to 15 sit at (0,0) (1,0) (2,0)
+(3,0) (3,1) (2,1) (1,1) (1,2) (2,2) (3,2) (3,3) (2,3) (1,3) (0,3) (0,2)
+(0,1). A tile whose ring runs west (4, 5, 6, 10, 11, 12 and 13) is mirrored
+about its vertical axis.
+
+Tile
+~~~~
+
+A tile's pins face the data flow: ``in_`` on the south edge, ``out_`` on the
+north edge, the previous neighbours' vectors and ``win_out_early`` on the
+west edge, the next neighbours' vectors and ``win_out`` on the east edge, and
+``coef_``, ``ctl_``, ``grad_``, the clock, reset and scan pins in a 30 um
+group at the centre of the north edge, which stays put when the tile is
+mirrored (design review R16). Signals route on M2 to M5, and the M5 supply
+straps are the tile's power pins.
+
+The outline is sized from the routed area, because the clock tree, hold
+buffers and repair add 8 to 24% to the synthesized area on ASAP7 (design
+review R13):
+
+- synthesized cell area A_s (``make tile-synth``),
+- core area A_s x 1.2 / 0.58, for 58% utilization after routing,
+- an aspect of about 2.1:1, so that four tiles and three channels fill the
+  die's width at twice its height.
+
+The first placed tile (eight test phases) had A_s = 3,591 um2, which gave a
+core of 127.4 x 58.3 um inside a 129.6 x 60.48 um die, and it routed at 56%.
+The outline is frozen from the first routed tile at nine phases, at RTL
+freeze.
+
+Top
+~~~
+
+The control column (20 um) runs along the west edge beside the register
+port and the clock pins, and the port banks (10 um) along the south and
+north edges, each within 20 um of its pins. The tiles keep 12 um channels
+between them and to the control column. The widths add up as
+
+- width: 2.16 margin + 20 control + 12 channel + 4 x 129.6 tiles + 3 x 12
+  channels + 16.24 east margin for the scan pins = 604.8 um,
+- height: 2.16 + 10 bank + 4 x 60.48 tiles + 3 x 12 channels + 10 bank +
+  2.16 = 302.24 um, snapped up to the 2.16 um row grid as 302.4 um,
+
+which is 2:1. Top-level buses run on M6 and M7, over the tiles and in the
+channels. The gradient buses (about 1,300 wires) and the coefficient
+broadcast (72 bits) span up to 550 um from the tiles' north-centre pins to
+the control column, and each gets one full cycle of buffered wire (about
+300 ps at the slow corner).
+
+Clocking
+--------
+
+The west ``clk`` pin feeds a trunk to the array's centre and an H-tree to
+the sixteen tiles' ``clk`` pins. The top's own register groups hang on
+branches padded to the same arrival. The budget of 595 ps mean insertion
+delay at every core register, which matches the demapper's clock, is split
+between the levels:
+
+- the tile's own tree at most 280 ps at the slow corner, with M5 clock wires
+  and strong buffers (the stock estimate reaches 480 ps, design review R14),
+- the top delivers 595 ps less the tile's latency to each tile's pin, about
+  270 um of trunk and 280 um of H-tree, 200 to 270 ps at the slow corner,
+  with the rest as padding,
+- skew: 50 ps inside a tile and 50 ps between the tile pins and the top's
+  own groups, 100 ps flat, and each port bank within 25 ps of its own mean.
+
+``cfg_clk`` has a small tree of its own in the control column.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - basis
+   * - tile to tile wire
+     - about 500 ps
+     - 1,070 ps less 2 x 25% inside the tiles and 32 ps uncertainty
+   * - south pin to bank
+     - 558 ps
+     - 1,070 - 480 - 32
+   * - bank to north pin
+     - 343 ps
+     - 1,070 - 695 - 32
+   * - tile ports
+     - 802 ps outside each pin
+     - 75% of the period, counted from the mean clock arrival
+
+Power
+-----
+
+A tile has M1 and M2 rails with M4 and M5 straps. The top adds M6 and M7
+straps that cross the tiles' M5 pins, and an M8 and M9 mesh fed at a bump
+pattern of 50 um pitch or less, each feed spread over its pad. The 3% static
+IR drop is shared as 0.6% in the tile and 2.4% in the top, because the top's
+mesh carries the whole block's current to the bumps (design review R15).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8fa49f1, after the first full pass of both
+levels through sign-off. From there on an RTL change needs a reason from a
+report, a review or a failing test, and is recorded with it. The outline of
+the tile and the top is frozen separately, once the routed tile is sized to
+58% utilization.

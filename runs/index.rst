@@ -1,0 +1,165 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst over the
+corners of the run, at the slow corner for setup, in ps. A commit in
+parentheses means the run was made on the working tree that became that
+commit. Records of the runs are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area, cells
+     - record
+   * - first placement, 8 phases
+     - (3fc4b7f)
+     - tile
+     - detailed placement
+     - -21.1
+     - -102.6
+     - -11.3
+     -
+     -
+     - 3,591 um2 synthesized, 25,598 cells
+     - place-closure
+   * - first placement
+     - (3fc4b7f)
+     - top
+     - detailed placement
+     - -1,158.1
+     - -93,153.7
+     - -8.5
+     -
+     -
+     - 16,256 cells of its own
+     - place-closure
+   * - size sweep, 7 to 10 phases
+     - (d416a2b)
+     - tile
+     - synthesis
+     - -80 to -105
+     -
+     -
+     -
+     -
+     - 23,293 to 27,822 cells
+     - tile-size
+   * - first whole sign-off, 8 phases
+     - (d416a2b)
+     - tile
+     - sign-off
+     - +29.7
+     - 0
+     - +7.0
+     -
+     - 0
+     - 4,131 um2 of cells, 56.0%
+     - tile-signoff
+   * - placement closure
+     - 48387ba
+     - tile
+     - detailed placement
+     - +33.5
+     - 0
+     - +3.4
+     -
+     -
+     - 27,787 cells placed
+     - place-closure
+   * - placement closure
+     - 48387ba
+     - top
+     - detailed placement
+     - +47.6
+     - 0
+     - +20.7
+     -
+     -
+     - 31,871 cells placed
+     - place-closure
+   * - clock tree and layer adjustments
+     - (f5ec6e8)
+     - tile
+     - global route
+     - +24.3
+     - 0
+     - +10.0
+     - 1 gcell edge
+     -
+     -
+     - tile-cts, tile-route
+   * - second and third whole sign-off
+     - (f5ec6e8)
+     - tile
+     - sign-off
+     - +20.8
+     - 0
+     - +9.9
+     - 1 gcell edge
+     - 0
+     - 60.3%, IR 0.79%
+     - tile-signoff
+   * - first routed top (scratch)
+     - (48387ba)
+     - top
+     - sign-off slack only
+     - +1.4
+     - 0
+     - +7.2
+     - 0
+     - 0 (router)
+     - 40,516 cells
+     - top-route
+   * - whole sign-off after the M5 straps
+     - 48387ba
+     - tile
+     - sign-off
+     - +15.3
+     - 0
+     - +9.1
+     - 1 gcell edge
+     - 0
+     - 4,453 um2 of cells, 60.3%, IR 0.38%
+     - tile-signoff
+   * - whole sign-off, first
+     - 4502f7d
+     - top
+     - sign-off, stopped
+     -
+     -
+     -
+     -
+     -
+     - structure failed on scan_out[131:128]
+     - top-signoff
+   * - whole sign-off, second
+     - 4502f7d
+     - top
+     - sign-off
+     - +64.0
+     - 0
+     - +1.8
+     - 0
+     - router 0
+     - 16,768 own cells synthesized, IR 6.9% and 14.5%
+     - top-signoff
+   * - flat timing, both levels
+     - 4502f7d
+     - top and tiles
+     - own flat check
+     - +22.5
+     - 0
+     - +3.9
+     -
+     -
+     - 75,131 registers, skew 68.5 ps, mean 584.4 ps
+     - top-signoff

@@ -1,0 +1,34 @@
+name,figure,value
+longan,bench_cycles,2500
+longan,bench_steady_from_ns,31.6
+longan,bench_steady_to_ns,2675.5
+longan,bench_symbols_per_cycle,16
+longan,cell_area_um2,5047.73
+longan,core_area_um2,178991
+longan,die_area_um2,182892
+longan,excepted_endpoints,1524
+longan,exceptions,18
+longan,hold_slack_ns,0.001779
+longan,max_delays_ns,1
+longan,period_ns,1.07
+longan,power_mw,384.292
+longan,setup_slack_ns,0.063976
+longan,synth_cells,16752
+longan,timed_endpoints,36496
+longan,wire_length_um,1.99212e+06
+longan_tile,bench_cycles,2500
+longan_tile,bench_steady_from_ns,31.6
+longan_tile,bench_steady_to_ns,2675.5
+longan_tile,bench_symbols_per_cycle,16
+longan_tile,cell_area_um2,4452.53
+longan_tile,core_area_um2,7432.3
+longan_tile,die_area_um2,7838.21
+longan_tile,excepted_endpoints,0
+longan_tile,exceptions,2
+longan_tile,hold_slack_ns,0.009079
+longan_tile,period_ns,1.07
+longan_tile,power_mw,21.9866
+longan_tile,setup_slack_ns,0.015297
+longan_tile,synth_cells,26307
+longan_tile,timed_endpoints,18698
+longan_tile,wire_length_um,169328
