@@ -66,13 +66,13 @@ Top ports
      - 384
      - clk
      - north
-     - soft symbol 16n+t on bits 24t+23:24t as {y_q, y_i, x_q, x_i}, 6 bits each
+     - soft symbol 16n+t on bits 24t+23:24t as {y_q, y_i, x_q, x_i}, 6 bits each, -31 to +31, in a frame that does not turn at a quadrant step
    * - ``soft_qjump``
      - out
      - 1
      - clk
      - north
-     - the frame quadrant of this output differs from the last valid one
+     - notice that the loop's frame quadrant changed since the last valid output; needs no correction
    * - ``reg_req``
      - in
      - 1
@@ -224,7 +224,7 @@ Addresses are byte addresses. Registers marked shadow are written in the
      - ``PHASE_MASK``
      - RW shadow
      - all N ones
-     - N-1:0 enabled test phases
+     - N-1:0 enabled test phases; bit floor(N/2), the zero offset, always reads 1 and ignores writes
    * - 0x010
      - ``GAIN``
      - RW shadow
@@ -420,7 +420,7 @@ Requests that meet
    * - mask change in mid-traffic
      - takes effect on a block boundary; gradients and windows already in the pipeline keep the enables they were sampled with
    * - masked test phase against the window
-     - a phase counts only where all five window terms had it enabled
+     - a phase counts only where every present window term had it enabled; wrapped terms that share no phase with the own block are left out
 
 Simulation conventions
 ----------------------

@@ -140,7 +140,16 @@ two symbols:
 
    S_k = D_k(prev2) + D_k(prev1) + D_k(own) + D_k(next1) + D_k(next2)
 
-Phase k is eligible when all five of its valid bits are set. The window wraps
+A term whose vector has no valid bit set is absent, because its symbol was
+not valid (the block after the last valid one, or the held block after reset)
+or because the wrap shift moved every entry out. An absent term is left out
+of the sums of every phase, so all phases of one tile still add the same
+terms. Phase k is eligible when every present term has valid bit k set.
+
+If no phase is eligible, the terms whose valid bits differ from the own
+term's are left out as well. These can only be wrapped terms, taken with
+another mask or shifted, so the tile then decides from the terms of its own
+block over its own enabled phases (design review R19). The window wraps
 across the block boundary, as described under the loop below.
 
 Decision
@@ -148,13 +157,16 @@ Decision
 
 The winner is the eligible phase with the smallest S_k. A tie goes to the
 phase with the smaller offset magnitude and, at equal magnitudes, to the
-negative offset, so the preference order is 0, -1, +1, -2, +2 and so on. When
-no phase is eligible, the winner is the zero offset, k = floor(N/2), and the
-tile's gradients are not valid for that symbol.
+negative offset, so the preference order is 0, -1, +1, -2, +2 and so on. The
+zero offset, k = floor(N/2), is always enabled, so a valid symbol always has
+an eligible phase. When no phase is eligible (the symbol was not valid), the
+winner is the zero offset and the tile's gradients are not valid for that
+symbol.
 
 The winning candidate is z = u_k of the winner, and d is its slice. The soft
-symbol is ``sat(rnd(z, 2), 6)`` for each component, in the input's component
-order.
+symbol is ``min(max(rnd(z, 2), -31), 31)`` for each component, in the input's
+component order. The range is symmetric, so that the north bank can turn it
+by quarter turns without loss.
 
 Error and gradients
 ~~~~~~~~~~~~~~~~~~~
@@ -343,7 +355,8 @@ between the two sets, in whole steps:
 
 P is the loop phase of the set (not the applied angle), so a frame step does
 not count. The next block's entries are not valid when that block was not
-valid.
+valid, and the held block's entries are not valid from reset until the first
+valid block. Such terms are absent and left out of the window sums.
 
 Pipeline and latency
 --------------------
@@ -423,8 +436,34 @@ The cos and sin that rotate a block are those in effect when it entered the
 tile, and the tile carries them with the block to the rotation and the error
 unit. The frame quadrant Q of a block is the Q that the sine stage used for
 its cos and sin. Q travels with the valid bits to the north bank.
-``soft_qjump`` is high on a valid output whose Q differs from that of the last
-valid output, so a step is never lost in a gap (design review R8).
+The north bank turns each soft symbol back by Q quarter turns before its
+output register, in both polarizations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Q
+     - out_re
+     - out_im
+   * - 0
+     - s_re
+     - s_im
+   * - 1
+     - s_im
+     - -s_re
+   * - 2
+     - -s_re
+     - -s_im
+   * - 3
+     - -s_im
+     - s_re
+
+The soft symbols are then rotated by the loop phase P alone, which moves
+continuously, and their frame does not turn at a quadrant step (design
+review R18). ``soft_qjump`` is high on a valid output whose Q differs from
+that of the last valid output, so a step is never lost in a gap (design
+review R8). It is a notice for status and debug, and the demapper needs no
+correction for it.
 
 Test-phase step
 ---------------

@@ -17,7 +17,7 @@ COEF_W = 12
 ERR_W = 6
 ERRY_W = 7
 GRAD_W = 16
-SOFT_W = 6
+SOFT_LIMIT = 31
 STATE_W = 20
 FREQ_W = 24
 CLIP_DIST = 31
@@ -241,12 +241,25 @@ def gradients_array(x, z, k, cos, sin):
     ], axis=-1)
 
 
+# SOFT SYMBOLS
 def soft_symbol(z):
-    return tuple(sat(rnd(v, 2), SOFT_W) for v in z)
+    return tuple(min(max(rnd(v, 2), -SOFT_LIMIT), SOFT_LIMIT) for v in z)
 
 
 def soft_array(z):
-    return sat_array(rnd_array(z, 2), SOFT_W)
+    return np.clip(rnd_array(z, 2), -SOFT_LIMIT, SOFT_LIMIT)
+
+
+def turn_back(soft, quadrant):
+    """Turns both polarizations of (..., 4) soft symbols back by `quadrant` quarter turns."""
+    re = soft[..., 0::2]
+    im = soft[..., 1::2]
+    for _ in range(quadrant & 3):
+        re, im = im, -re
+    out = np.empty_like(soft)
+    out[..., 0::2] = re
+    out[..., 1::2] = im
+    return out
 
 
 # LOOP

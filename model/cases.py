@@ -240,6 +240,10 @@ def regs():
         for address in SHADOW_MASK:
             case.read(address)
 
+    # the centre phase cannot be disabled
+    case.write(PHASE_MASK, 0)
+    case.read(PHASE_MASK)
+
     # unused addresses and the write-only pair
     for address in (0x024, 0x03C, 0x060, 0x400, 0xFFC):
         case.write(address, 0xFFFFFFFF)
@@ -361,8 +365,8 @@ def offset():
     preset(case, freq_register(channel.offset), lambda edge: phase_at(phase, cycles, edge + 2))
     case.at(800).read_snapshot((SNAP_PHASE, SNAP_FREQ))
 
-    # noise-free 10 MHz from the block that enters at L + 3
-    quiet_offset = 10e6
+    # noise-free -10 MHz from the block that enters at L + 3, so the frame steps down
+    quiet_offset = -10e6
     start_phase = 0x6800
     first = preset(case.at(1500), freq_register(quiet_offset), start_phase) + 2
     restart(phase, cycles, first, start_phase / 65536, quiet_offset)

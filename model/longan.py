@@ -47,6 +47,7 @@ SHADOW_DEFAULT = {
     A_INIT: 0x00000400,
     B_INIT: 0,
 }
+SHADOW_FIXED = {PHASE_MASK: 1 << CENTER}      # bits that read 1 and ignore writes
 SNAPSHOT_REGISTERS = (STATUS, SNAP_PHASE, SNAP_FREQ, SNAP_A, SNAP_B, SNAP_QSTEPS)
 
 # TRANSFER KINDS
@@ -241,7 +242,7 @@ def plan_transfers(transfers, rst_n=None):
             address = transfer.address
             if transfer.kind == WRITE:
                 if address in SHADOW_MASK:
-                    shadows[address] = transfer.data & SHADOW_MASK[address]
+                    shadows[address] = (transfer.data & SHADOW_MASK[address]) | SHADOW_FIXED.get(address, 0)
                 elif address in (COMMIT, SNAPSHOT):
                     rise = request_edge(transfer.start, rst_n)
                     event = ("commit", Config.from_shadows(shadows)) if address == COMMIT else ("snapshot", None)
@@ -433,8 +434,23 @@ class Core:
             dist[18:20], valid[18:20] = arith.shift_vector(following.dist[0:2], following.dist_valid[0:2], delta)
         self.held = (block.dist[14:16], block.dist_valid[14:16], block.phase)
 
-        sums = sum(dist[i:i + TILES] for i in range(5))
-        eligible = np.logical_and.reduce([valid[i:i + TILES] for i in range(5)])
+        # terms prev2 to next2, shape (5, TILES, N)
+        term_dist = np.stack([dist[i:i + TILES] for i in range(5)])
+        term_valid = np.stack([valid[i:i + TILES] for i in range(5)])
+        own = term_valid[2]
+
+        # eligible phases over the present terms
+        present = term_valid.any(axis=2)
+        eligible = np.logical_and.reduce(term_valid | ~present[..., None])
+        fallback = ~eligible.any(axis=1)
+
+        # A wrapped term taken with another mask or shift can leave no phase
+        # in common. The tile then keeps only the terms that match its own.
+        matching = (term_valid == own).all(axis=2)
+        used = np.where(fallback, matching, present)
+        eligible = np.where(fallback[:, None], own, eligible)
+
+        sums = (term_dist * used[..., None]).sum(axis=0)
         key = np.where(eligible, sums * 16 + arith.PREFERENCE, 1 << 30)
         winner = np.argmin(key, axis=1)
         found = eligible.any(axis=1)
@@ -449,7 +465,8 @@ class Core:
         if self.trace:
             self.block_log[index] = dict(winner=winner, found=found, eligible=eligible, grad_valid=grad_valid,
                                          x=block.x, kreg=tuple(block.kreg), cos=block.cos, sin=block.sin,
-                                         grad_en=block.grad_en, enable=block.dist_valid[0])
+                                         grad_en=block.grad_en, enable=block.dist_valid[0],
+                                         term_dist=term_dist, term_valid=term_valid, fallback=fallback)
 
     # NORTH BANK
     def north_bank(self, edge):
@@ -462,7 +479,7 @@ class Core:
         self.soft_valid = 1
         self.soft_qjump = int(quadrant != self.last_quadrant)
         self.last_quadrant = quadrant
-        self.soft_data = soft
+        self.soft_data = arith.turn_back(soft, quadrant)
 
     def outputs(self, edge):
         self.edge_count = edge + 1

@@ -134,6 +134,32 @@ class HandExampleTest(unittest.TestCase):
         self.assertEqual((w_re, w_im), (1020, -87))
 
 
+class SoftSymbolTest(unittest.TestCase):
+    def test_symmetric_range(self):
+        # rnd(-126, 2) = -32 and rnd(-256, 2) = -64 both stop at -31
+        z = (255, -256, -126, -125)
+        self.assertEqual(arith.soft_symbol(z), (31, -31, -31, -31))
+        self.assertEqual(arith.soft_symbol((125, 126, -2, 2)), (31, 31, -1, 1))
+        self.assertEqual(tuple(arith.soft_array(np.array(z))), arith.soft_symbol(z))
+
+    def test_quarter_turns(self):
+        soft = np.array([1, 2, 3, 4])
+        expected = {0: [1, 2, 3, 4], 1: [2, -1, 4, -3], 2: [-1, -2, -3, -4], 3: [-2, 1, -4, 3]}
+        for quadrant, values in expected.items():
+            self.assertEqual(list(arith.turn_back(soft, quadrant)), values, quadrant)
+
+    def test_turns_back_the_frame(self):
+        # Each step of Q takes a quarter turn off the applied angle, so the
+        # candidate comes out turned forward by j once per step.
+        r = (40, -20, -9, 33)
+        for quadrant in range(4):
+            turned = list(r)
+            for _ in range(quadrant):
+                turned = [-turned[1], turned[0], -turned[3], turned[2]]
+            soft = np.array(arith.soft_symbol(turned))
+            self.assertEqual(tuple(arith.turn_back(soft, quadrant)), arith.soft_symbol(r), quadrant)
+
+
 class VectorFormTest(unittest.TestCase):
     def test_scalar_and_array_agree(self):
         rng = np.random.default_rng(7)

@@ -4,9 +4,11 @@ import numpy as np
 
 import arith
 import casefile
+import cases
 import longan
 from casefile import Case
 from longan import Transfer
+from stimulus import Channel
 
 
 class CrossingTest(unittest.TestCase):
@@ -91,6 +93,31 @@ class ResetTest(unittest.TestCase):
         reads = [t.expect for t in case.transfers if t.kind == longan.READ]
         self.assertEqual(reads, [0, 0x3333])
         self.assertEqual(case.result.core.config.lane_mask, 0x3333)
+
+
+class PhaseMaskTest(unittest.TestCase):
+    def test_centre_phase_stays_enabled(self):
+        centre = 1 << arith.CENTER
+        every = (1 << arith.TEST_PHASES) - 1
+        case = Case("centre", 400, seed=4)
+        cases.traffic(case, np.arange(cases.START, 400), Channel(noise=2.0))
+        case.read(longan.PHASE_MASK)
+        case.write(longan.PHASE_MASK, every ^ centre)
+        case.read(longan.PHASE_MASK)
+        case.write(longan.PHASE_MASK, 0)
+        case.read(longan.PHASE_MASK)
+        edge = case.commit()
+        result = case.run(trace=True)
+        reads = [t.expect for t in case.transfers if t.kind == longan.READ]
+        self.assertEqual(reads, [every, every, centre])
+
+        log = result.core.block_log
+        weights = 1 << np.arange(arith.TEST_PHASES)
+        enables = {index: int(np.dot(entry["enable"], weights)) for index, entry in log.items()}
+        self.assertTrue(all(enables[i] == every for i in enables if i < edge + 2))
+        self.assertTrue(all(enables[i] == centre for i in enables if i >= edge + 2))
+        self.assertTrue(all(log[i]["found"].all() and (log[i]["winner"] == arith.CENTER).all()
+                            for i in log if i >= edge + 2))
 
 
 class FormatTest(unittest.TestCase):
