@@ -171,7 +171,12 @@ module cfg_regs
   end
 
   // SHADOW REGISTERS
-  logic shadow_clk;
+  // The zero offset is always searched, so a valid symbol always has an
+  // eligible test phase. Its enable bit is a constant, not a register.
+  logic                   shadow_clk;
+  logic [TEST_PHASES-1:0] phase_enable;
+
+  assign phase_mask = phase_enable | (TEST_PHASES'(1) << CENTER);
 
   lgn_clock_gate u_gate_shadow (
     .clk     (cfg_clk),
@@ -185,7 +190,7 @@ module cfg_regs
       freeze     <= 1'b0;
       reload     <= 1'b0;
       lane_mask  <= LANE_MASK_DEFAULT;
-      phase_mask <= '1;
+      phase_enable <= '1;
       mu_a       <= MU_A_DEFAULT;
       mu_b       <= MU_B_DEFAULT;
       kp         <= KP_DEFAULT;
@@ -202,7 +207,7 @@ module cfg_regs
         reload <= reg_wdata[1];
       end
       if (reg_addr == ADDR_LANE_MASK)  lane_mask  <= reg_wdata[15:0];
-      if (reg_addr == ADDR_PHASE_MASK) phase_mask <= reg_wdata[TEST_PHASES-1:0];
+      if (reg_addr == ADDR_PHASE_MASK) phase_enable <= reg_wdata[TEST_PHASES-1:0];
       if (reg_addr == ADDR_GAIN) begin
         mu_a <= reg_wdata[4:0];
         mu_b <= reg_wdata[12:8];

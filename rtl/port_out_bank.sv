@@ -58,10 +58,31 @@ module port_out_bank (
     end
   end
 
+  // FRAME TURN
+  // Each polarization is turned back by the block's Q quarter turns, so the
+  // soft symbols follow the loop phase alone and keep their frame at a step.
+  // The tiles clamp each component to +-31, so the negation is exact.
+  function automatic logic [11:0] turn_back(logic [11:0] symbol, logic [1:0] quadrant);
+    logic [5:0] re;
+    logic [5:0] im;
+
+    re = symbol[5:0];
+    im = symbol[11:6];
+    case (quadrant)
+      2'd0:    return {im, re};
+      2'd1:    return {-re, im};
+      2'd2:    return {-im, -re};
+      default: return {re, -im};
+    endcase
+  endfunction
+
   // SOFT DATA, ONE GATE PER LANE
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
     logic        lane_clk;
+    logic [23:0] lane_in;
     logic [23:0] lane_data;
+
+    assign lane_in = out_data[24*lane +: 24];
 
     lgn_clock_gate u_gate (
       .clk     (clk),
@@ -71,7 +92,7 @@ module port_out_bank (
     );
 
     always_ff @(posedge lane_clk) begin
-      lane_data <= out_data[24*lane +: 24];
+      lane_data <= {turn_back(lane_in[23:12], stage_quadrant[13]), turn_back(lane_in[11:0], stage_quadrant[13])};
     end
 
     assign soft_data[24*lane +: 24] = lane_data;

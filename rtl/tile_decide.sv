@@ -22,6 +22,7 @@ module tile_decide
 
   localparam int SOFT_BIAS_W  = SYM_W + 1;
   localparam int SOFT_ROUND_W = SOFT_BIAS_W - 2;
+  localparam int SOFT_MAX     = (1 << (SOFT_W - 1)) - 1;
 
   typedef logic [TEST_PHASES-1:0][3:0][SYM_W-1:0] cand_set_t;
 
@@ -32,15 +33,16 @@ module tile_decide
     return 2 * (phase - CENTER);
   endfunction
 
-  // Soft symbol component, z / 4 rounded and saturated to 6 bits
+  // Soft symbol component, z / 4 rounded and clamped to +-31
+  // The range is symmetric so that the north bank can negate it exactly.
   function automatic logic [SOFT_W-1:0] to_soft(logic [SYM_W-1:0] component);
     logic signed [SOFT_BIAS_W-1:0]  biased;
     logic signed [SOFT_ROUND_W-1:0] rounded;
 
     biased = SOFT_BIAS_W'(signed'(component)) + SOFT_BIAS_W'(1) + SOFT_BIAS_W'(!component[SYM_W-1]);
     rounded = SOFT_ROUND_W'(biased >>> 2);
-    if (rounded > SOFT_ROUND_W'((1 << (SOFT_W - 1)) - 1)) return {1'b0, {(SOFT_W - 1){1'b1}}};
-    if (rounded < -SOFT_ROUND_W'(1 << (SOFT_W - 1))) return {1'b1, {(SOFT_W - 1){1'b0}}};
+    if (rounded > SOFT_ROUND_W'(SOFT_MAX)) return SOFT_W'(SOFT_MAX);
+    if (rounded < -SOFT_ROUND_W'(SOFT_MAX)) return SOFT_W'(-SOFT_MAX);
     return SOFT_W'(rounded);
   endfunction
 

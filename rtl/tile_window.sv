@@ -118,12 +118,39 @@ module tile_window
     end
   end
 
+  // TERMS
+  // A neighbour term with no valid bit is absent (its symbol was not valid, or
+  // the wrap shift moved every entry out) and is left out of every sum. When
+  // the present terms share no phase, the terms that differ from the own term
+  // are wrapped ones taken with another mask or shift, and they are left out
+  // as well.
+  logic [3:0]             present;       // prev2, prev1, next1, next2
+  logic [3:0]             matches_own;
+  logic [3:0]             counted;
+  logic [TEST_PHASES-1:0] common;
+  logic                   no_common;
+
+  assign present = {|next2_valid_q, |next1_valid_q, |prev1_valid_q, |prev2_valid_q};
+
+  assign matches_own = {next2_valid_q == own_valid_q, next1_valid_q == own_valid_q,
+                        prev1_valid_q == own_valid_q, prev2_valid_q == own_valid_q};
+
+  assign common = own_valid_q
+                & (present[0] ? prev2_valid_q : '1)
+                & (present[1] ? prev1_valid_q : '1)
+                & (present[2] ? next1_valid_q : '1)
+                & (present[3] ? next2_valid_q : '1);
+
+  assign no_common = ~|common;
+
+  assign counted = present & (matches_own | {4{~no_common}});
+
   // ELIGIBILITY
-  // A neighbour's valid bits are stale when the own symbol is not valid, and
-  // the own bit then clears the phase.
+  // The own valid bits are all clear for a symbol that is not valid, so no
+  // phase is eligible then.
   logic [TEST_PHASES-1:0] eligible_next;
 
-  assign eligible_next = prev2_valid_q & prev1_valid_q & own_valid_q & next1_valid_q & next2_valid_q;
+  assign eligible_next = no_common ? own_valid_q : common;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,11 +173,11 @@ module tile_window
     );
 
     always_ff @(posedge clk_sum) begin
-      sum_q <= SUM_W'(prev2_dist_q[k])
-             + SUM_W'(prev1_dist_q[k])
+      sum_q <= SUM_W'(prev2_dist_q[k] & {DIST_W{counted[0]}})
+             + SUM_W'(prev1_dist_q[k] & {DIST_W{counted[1]}})
              + SUM_W'(own_dist_q[k])
-             + SUM_W'(next1_dist_q[k])
-             + SUM_W'(next2_dist_q[k]);
+             + SUM_W'(next1_dist_q[k] & {DIST_W{counted[2]}})
+             + SUM_W'(next2_dist_q[k] & {DIST_W{counted[3]}});
     end
 
     assign window_sum[k] = sum_q;

@@ -60,7 +60,7 @@ reason = "the core side's acknowledge of the handshake, synchronized into cfg_cl
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.freeze", "u_regs.reload", "u_regs.lane_mask", "u_regs.phase_mask", "u_regs.mu_a", "u_regs.mu_b",
+from = ["u_regs.freeze", "u_regs.reload", "u_regs.lane_mask", "u_regs.phase_enable", "u_regs.mu_a", "u_regs.mu_b",
         "u_regs.kp", "u_regs.ki", "u_regs.phase_init", "u_regs.freq_init", "u_regs.a_init_re", "u_regs.a_init_im",
         "u_regs.b_init_re", "u_regs.b_init_im"]
 reason = "shadow registers are held while the commit request is up, and the core loads them through a clock gate enabled from the synchronized request"
