@@ -124,16 +124,16 @@ with the reason.
      - ``soft_qjump`` says that the frame quadrant stepped but not in which direction, and the soft symbols turn by a quarter turn at each step. A demapper that always takes the step as +1 decodes every downward step as -2, so both polarizations of a symbol are wrong at some steps.
      - The north bank turns each soft symbol back by its block's Q quarter turns, so the output frame follows the loop phase and does not turn at a step. Soft components are clamped to +-31 so the turn is exact. ``soft_qjump`` stays as a notice that needs no correction.
      - Model test at +20 MHz and -20 MHz (85 steps each way): the quarter-turn relation between sent and soft symbols stays constant, and the same check without the turn sees every step. Bench ``offset`` (steps up, then down at -10 MHz) and ``quadrant``, bit-exact against the model.
-     - PENDING_R18
+     - closed: model tests pass, and the twelve bench runs pass on the RTL of f13a865 in both simulators
    * - R19
      - medium
      - At half rate, and in the last block before any gap, tiles 14 and 15 have no valid next-block terms, so no phase is eligible and they fall back to the zero offset for two symbols of every block. Tiles 0 and 1 do the same in the first block after reset.
      - A term with no valid bit is absent and left out of the sums of every phase. If the present terms still share no phase (wrapped terms with another mask or shift), the wrapped terms are left out too. The zero offset is always enabled, so a valid symbol always has an eligible phase.
-     - Model tests: at half rate every valid symbol decides, tiles 14 and 15 from 4 and 3 terms; the first block after reset decides in tiles 0 and 1; the fallback is checked in a run with two enabled phases and in a constructed block. Bench ``half``, ``core_reset``, ``masks`` and ``quadrant``, bit-exact against the model.
-     - PENDING_R19
+     - Model tests: at half rate every valid symbol decides, tiles 14 and 15 from 4 and 3 terms; the first block after reset decides in tiles 0 and 1; the fallback is checked in a run with two enabled phases and in a constructed block. Bench ``half``, ``core_reset``, ``masks`` and ``quadrant`` (242 blocks in which tiles 0, 1, 14 and 15 fall back, with a masked phase whose held sum would win if it were counted), bit-exact against the model.
+     - closed: model tests pass, and the twelve bench runs pass on the RTL of f13a865 in both simulators
    * - R20
      - medium
      - A core reset while a commit crosses cancels it in the core, but the commit's ``reg_ack`` waits for the core's load, so the port would wait until a configuration reset.
      - The configuration side holds the transfer while its copy of the core reset is low and reissues the request at F3 after the release, so the core sees the request low first and the host gets one acknowledge after the load (specified under the core reset in the interface notes).
      - Bench ``core_reset``: a commit taken while ``rst_n`` is low and a snapshot written while the configuration side sees the reset are both acknowledged after the release, with the watchdog failing a port that never acknowledges.
-     - PENDING_R20
+     - closed: already handled by the specification and RTL; bench ``core_reset`` passes on the RTL of f13a865

@@ -159,7 +159,9 @@ The winner is the eligible phase with the smallest S_k. A tie goes to the
 phase with the smaller offset magnitude and, at equal magnitudes, to the
 negative offset, so the preference order is 0, -1, +1, -2, +2 and so on. The
 zero offset, k = floor(N/2), is always enabled, so a valid symbol always has
-an eligible phase. When no phase is eligible (the symbol was not valid), the
+an eligible phase, though not always the zero offset (a wrapped term can
+leave only an edge phase). A phase's window sum register loads only when
+that phase is eligible. When no phase is eligible (the symbol was not valid), the
 winner is the zero offset and the tile's gradients are not valid for that
 symbol.
 
@@ -515,8 +517,10 @@ review R13):
 
 The first placed tile (eight test phases) had A_s = 3,591 um2, which gave a
 core of 127.4 x 58.3 um inside a 129.6 x 60.48 um die, and it routed at 56%.
-The outline is frozen from the first routed tile at nine phases, at RTL
-freeze.
+At nine phases the same die routed at 60.3%, so the outline was scaled by the
+ratio of the two utilizations and snapped to the die grid (0.432 um by
+2.16 um). The frozen outline is 130.464 x 62.64 um (8,172 um2), and the tile
+routes at 57.8% in it (run record of the R18 and R19 rebuild).
 
 Top
 ~~~
@@ -526,12 +530,13 @@ port and the clock pins, and the port banks (10 um) along the south and
 north edges, each within 20 um of its pins. The tiles keep 12 um channels
 between them and to the control column. The widths add up as
 
-- width: 2.16 margin + 20 control + 12 channel + 4 x 129.6 tiles + 3 x 12
-  channels + 16.24 east margin for the scan pins = 604.8 um,
-- height: 2.16 + 10 bank + 4 x 60.48 tiles + 3 x 12 channels + 10 bank +
-  2.16 = 302.24 um, snapped up to the 2.16 um row grid as 302.4 um,
+- height: 2.16 + 10 bank + 4 x 62.64 tiles + 3 x 12 channels + 10 bank +
+  2.16 = 310.88 um, snapped up to the 2.16 um row grid as 311.04 um,
+- width: twice the height, 622.08 um, which holds 2.16 margin + 20 control
+  + 12 channel + 4 x 130.464 tiles + 3 x 12 channels and leaves 30 um on
+  the east edge for the scan pins,
 
-which is 2:1. Top-level buses run on M6 and M7, over the tiles and in the
+which is 2:1 and 193,492 um2. The outline was frozen with the tile's. Top-level buses run on M6 and M7, over the tiles and in the
 channels. The gradient buses (about 1,300 wires) and the coefficient
 broadcast (72 bits) span up to 550 um from the tiles' north-centre pins to
 the control column, and each gets one full cycle of buffered wire (about
@@ -590,8 +595,11 @@ mesh carries the whole block's current to the bumps (design review R15).
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8fa49f1, after the first full pass of both
-levels through sign-off. From there on an RTL change needs a reason from a
-report, a review or a failing test, and is recorded with it. The outline of
-the tile and the top is frozen separately, once the routed tile is sized to
-58% utilization.
+The RTL was frozen after the first full pass of both levels through
+sign-off, and the first commit of this history (e7b6344) holds that RTL.
+From there on an RTL change needs a reason from a report, a review or a
+failing test, and is recorded with it. Two such changes followed, both from
+design review findings: the north bank's quadrant turn with the symmetric
+soft clamp (R18), and the window's absent terms with the fixed zero-offset
+enable (R19), at f13a865. The outline of the tile and the top is frozen as
+given under the floorplan.

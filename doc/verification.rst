@@ -89,11 +89,11 @@ most 2,500 cycles, and the twelve runs take about 7 s together in Verilator.
      - matrix reloaded near full scale and inputs at the rails
      - R1
    * - ``quadrant``
-     - carrier held at 0x3FA5 with no flag, near ties at the edge phase, then 20 MHz with one flag per quarter turn
-     - R3
+     - carrier held at 0x3FA5 with no flag, the winner at the +4 edge while frozen, near ties with two phases enabled, 20 MHz with one flag per quarter turn, then 10 MHz with the phase loop open and sparse masks, so that tiles 0, 1, 14 and 15 decide from their own block's terms
+     - R3, R19
    * - ``offset``
-     - 200 kHz Wiener phase noise at 30 MHz, then a noise-free 10 MHz stretch
-     - R2, R4
+     - 200 kHz Wiener phase noise at 30 MHz, then a noise-free stretch at -10 MHz that steps the frame quadrant down 40 times
+     - R2, R4, R18
    * - ``zeros``
      - 2,000 cycles of valid zeros, then 16QAM, and the table phases 0x0000, 0x00FF, 0x3F00 and 0x3FFF
      - R5, R10

@@ -13,9 +13,12 @@ from longan import (A_INIT, B_INIT, CLK_PERIOD, COMMIT, CTRL, FREQ_INIT, GAIN, I
                     PHASE_MASK, SHADOW_MASK, SNAP_A, SNAP_B, SNAP_FREQ, SNAP_PHASE, SNAP_QSTEPS, SNAPSHOT,
                     SNAPSHOT_REGISTERS, STATUS, core_live, first_cfg_rise_after, load_edge, release_f3)
 from stimulus import Channel, freq_register
-from arith import TEST_PHASES
+from arith import CENTER, STEP, TEST_PHASES
 
 ALL_PHASES = (1 << TEST_PHASES) - 1
+EDGE_AND_CENTRE = 1 | 1 << CENTER
+TOP_AND_CENTRE = 3 << (TEST_PHASES - 2) | 1 << CENTER
+OPEN_PHASE_LOOP = 0x1F1F0303     # KP and KI at 31 round every phase gradient to zero
 
 FREEZE = 1
 RELOAD = 2
@@ -330,21 +333,46 @@ def quadrant():
     preset(case, 0, hold)
     case.at(1000).read_snapshot((SNAP_PHASE, SNAP_QSTEPS))
 
+    # Frozen with the carrier four steps up, so the top phase at +4 wins with
+    # small sums. The tie below masks it, and the sums that its registers keep
+    # must not count against the enabled phases.
+    case.write(CTRL, FREEZE)
+    top_first = case.commit() + 5
+    top_phase = (hold + 4 * STEP) / 65536
+
     # Frozen with only the edge phase at -4 steps and the centre phase enabled,
     # and the carrier midway between them with noise on, so the two nearly tie
     # in many windows. The carrier returns well before the next update.
-    case.write(PHASE_MASK, 1 | 1 << (TEST_PHASES // 2))
-    case.write(CTRL, FREEZE)
+    case.write(PHASE_MASK, EDGE_AND_CENTRE)
     tie_first = case.commit() + 5
-    tie_last = 1780
-    tie_phase = (hold - 2 * 1024) / 65536
+    tie_last = 1700
+    tie_phase = (hold - 2 * STEP) / 65536
 
     # 20 MHz from the block that enters the tiles at L + 3
     offset = 20e6
-    ramp_load = preset(case.at(1850), freq_register(offset), hold, extra=((PHASE_MASK, ALL_PHASES),))
-    phase = carrier(case, cycles, channel, segments=((tie_first, tie_phase, 0.0), (tie_last, hold / 65536, 0.0),
-                                                     (ramp_load + 2, hold / 65536, offset)))
-    case.at(2350).read_snapshot((SNAP_PHASE, SNAP_QSTEPS))
+    ramp_load = preset(case.at(1770), freq_register(offset), hold, extra=((PHASE_MASK, ALL_PHASES),))
+
+    # 10 MHz with the phase loop open, its gain shifts at 31, and P two steps
+    # above the carrier at the middle of a block, so phase -2 wins. Masking it
+    # then leaves the wrapped terms of tiles 0, 1, 14 and 15, shifted by one
+    # step per block, with no phase in common with the own term.
+    open_offset = 10e6
+    advance = freq_register(open_offset) / 256
+    open_load = preset(case.at(1960), freq_register(open_offset), hold + 2 * STEP + round(advance * 7.5 / 16),
+                       extra=((GAIN, OPEN_PHASE_LOOP),))
+    case.write(PHASE_MASK, EDGE_AND_CENTRE)
+    case.commit()
+    case.at(2250).read_snapshot((SNAP_PHASE, SNAP_QSTEPS))
+
+    # Same shift with the top two phases and the centre. The wrapped terms
+    # leave only +4 in common at tiles 14 and 15, and only +3 at tiles 0 and
+    # 1, so the centre phase is not eligible there.
+    case.write(PHASE_MASK, TOP_AND_CENTRE)
+    case.commit()
+    phase = carrier(case, cycles, channel, segments=((top_first, top_phase, 0.0), (tie_first, tie_phase, 0.0),
+                                                     (tie_last, hold / 65536, 0.0),
+                                                     (ramp_load + 2, hold / 65536, offset),
+                                                     (open_load + 2, hold / 65536, open_offset)))
 
     # Only the diagonal points of 16QAM in the tie, because each lies
     # mirror-symmetric between the two enabled phases.

@@ -9,6 +9,11 @@ import longan
 from casefile import Case
 from longan import Transfer
 from stimulus import Channel
+from test_window import RuleMixin
+
+PHASES = arith.TEST_PHASES
+WRAP_TILES = [0, 1, 14, 15]
+UNLOADED = 1 << 30
 
 
 class CrossingTest(unittest.TestCase):
@@ -118,6 +123,103 @@ class PhaseMaskTest(unittest.TestCase):
         self.assertTrue(all(enables[i] == centre for i in enables if i >= edge + 2))
         self.assertTrue(all(log[i]["found"].all() and (log[i]["winner"] == arith.CENTER).all()
                             for i in log if i >= edge + 2))
+
+
+def window_sums(entry):
+    """Sums of every phase over the terms that the tile counts, disabled phases included."""
+    valid = entry["term_valid"]
+    present = valid.any(axis=2)
+    matching = (valid == valid[2]).all(axis=2)
+    counted = np.where(entry["fallback"][None, :], matching, present)
+    return (entry["term_dist"] * counted[..., None]).sum(axis=0)
+
+
+def decided_sums(log):
+    """Sum registers of every tile as the decision sees them, by block.
+
+    A phase's register loads only in blocks where the phase is eligible and
+    otherwise keeps the sum of the last such block. A register not loaded
+    since reset never counts as smaller.
+    """
+    registers = np.full((16, PHASES), UNLOADED, dtype=np.int64)
+    seen = {}
+    for index in sorted(log):
+        entry = log[index]
+        registers = np.where(entry["eligible"], window_sums(entry), registers)
+        seen[index] = registers
+    return seen
+
+
+def mask_runs(log, mask):
+    """Runs of consecutive blocks taken with the given phase mask."""
+    runs = []
+    for index in sorted(log):
+        if int(np.dot(log[index]["enable"], 1 << np.arange(PHASES))) != mask:
+            continue
+        if runs and runs[-1][-1] == index - 1:
+            runs[-1].append(index)
+        else:
+            runs.append([index])
+    return runs
+
+
+class QuadrantCaseTest(unittest.TestCase, RuleMixin):
+    """R19: the quadrant run falls back in the wrap tiles, and a masked or shifted phase never counts."""
+
+    @classmethod
+    def setUpClass(cls):
+        cls.log = cases.quadrant().run(trace=True).core.block_log
+        cls.seen = decided_sums(cls.log)
+        cls.tie, cls.open = mask_runs(cls.log, cases.EDGE_AND_CENTRE)
+        (cls.top,) = mask_runs(cls.log, cases.TOP_AND_CENTRE)
+
+    def winner_sums(self, index):
+        return self.seen[index][np.arange(16), self.log[index]["winner"]]
+
+    def test_fallback_in_wrap_tiles(self):
+        moving = set(self.open) | set(self.top)
+        for index, entry in self.log.items():
+            self.assertFalse(np.delete(entry["fallback"], WRAP_TILES).any(), index)
+            self.assertTrue(index in moving or not entry["fallback"].any(), index)
+        open_falls = np.array([self.log[index]["fallback"] for index in self.open])
+        self.assertTrue((open_falls[:, WRAP_TILES].sum(axis=0) > 150).all(), open_falls.sum(axis=0))
+        self.check_rule({index: self.log[index] for index in sorted(moving)})
+
+    def test_masked_phase_in_fallback(self):
+        # Phase -2 is masked and its distances hold. If the fallback made it
+        # eligible, its register would load the sum of those held distances,
+        # so that sum and the one the register keeps must both beat the winner.
+        k = arith.CENTER - 2
+        blocks = 0
+        for index in self.open:
+            entry = self.log[index]
+            self.assertFalse(entry["enable"][k])
+            tiles = np.flatnonzero(entry["fallback"])
+            loaded = window_sums(entry)[tiles, k]
+            kept = self.seen[index][tiles, k]
+            winners = self.winner_sums(index)[tiles]
+            blocks += bool(((loaded < winners) & (kept < winners)).any())
+        self.assertGreater(blocks, 150)
+
+    def test_masked_top_phase(self):
+        k = PHASES - 1
+        blocks = 0
+        for index in self.tie:
+            self.assertFalse(self.log[index]["enable"][k])
+            self.assertFalse(self.log[index]["fallback"].any())
+            blocks += bool((self.seen[index][:, k] < self.winner_sums(index)).any())
+        self.assertGreater(blocks, 300)
+
+    def test_top_phase_alone(self):
+        k = PHASES - 1
+        blocks = 0
+        for index in self.top:
+            entry = self.log[index]
+            alone = (entry["eligible"] == (np.arange(PHASES) == k)).all(axis=1)
+            self.assertFalse(alone[2:14].any())
+            self.assertTrue((entry["winner"][alone] == k).all())
+            blocks += bool(alone[[14, 15]].all())
+        self.assertGreater(blocks, 80)
 
 
 class FormatTest(unittest.TestCase):
