@@ -4,8 +4,8 @@ set sdc_file     constraints/longan_tile_func.sdc
 
 # FLOORPLAN
 # Sized from the routed area: the core holds synthesized area x 1.2 / 0.58
-set die_width    129.6
-set die_height   60.48
+set die_width    130.464
+set die_height   62.64
 set die_grid_x   0.432                     ;# sites (0.054) and M5 tracks (0.048) both fit
 set die_grid_y   2.16                      ;# rows (0.270) and M4 tracks (0.048) both fit
 set core_margin  1.08
