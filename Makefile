@@ -256,6 +256,19 @@ check-targets-selftest:
 	    || { echo "check-targets-selftest: the checker did not catch the misplaced pin"; exit 1; }
 	@echo "check-targets-selftest: 1 passed, 0 failed"
 
+# BUMP MAP
+# The [power] sources of the top's sign-off configuration must be the ones
+# that flow/bumps.py writes from the top's straps.
+check-bumps:
+	@set -e; scratch=$$(mktemp /tmp/bumps.XXXXXX); trap 'rm -f $$scratch' EXIT; \
+	$(PYTHON) flow/bumps.py flow/top.tcl > $$scratch; \
+	test -s $$scratch; \
+	awk '/^sources.VDD = \[/,/^\]$$/; /^sources.VSS = \[/,/^\]$$/' signoff/longan.toml | diff -q - $$scratch > /dev/null \
+	    || { echo "check-bumps: signoff/longan.toml's sources differ from flow/bumps.py"; exit 1; }
+	@echo "check-bumps: sources match the straps"
+
+.PHONY: check-bumps
+
 # PLACED NETLIST
 $(TILE)/6_detail_place.v: $(call tile_stage,flow/write_netlist.tcl,$(TILE)/6_detail_place.odb)
 	$(call layout,$(TILE),$(TILE_SETTINGS),flow/write_netlist.tcl,write_netlist,STAGE=6_detail_place)
@@ -300,8 +313,8 @@ ci-early-top: $(CI)/top/synth.v
 # The cases must be current, the model's own tests pass, the design and the
 # bench pass sign-off with coverage and the mutants, and the tile's flow
 # places, proves and checks.
-ci: check-cases model-test ci-function ci-flow check-targets-selftest own-checks-selftest
-	@echo "ci: 6 passed, 0 failed"
+ci: check-cases check-bumps model-test ci-function ci-flow check-targets-selftest own-checks-selftest
+	@echo "ci: 7 passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) run signoff/longan.toml --only lock,design,bench,coverage,mutants --out $(CI)/function

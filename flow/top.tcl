@@ -5,8 +5,8 @@ set shift_sdc_file constraints/longan_shift.sdc
 
 # FLOORPLAN
 # A 2:1 die around the tile array, the control column and the two port banks
-set die_width    604.8
-set die_height   302.4
+set die_width    622.08
+set die_height   311.04
 set die_grid_x   0.432
 set die_grid_y   2.16
 set core_margin  2.16
@@ -19,8 +19,8 @@ set tile_ring {
     {0 0} {1 0} {2 0} {3 0} {3 1} {2 1} {1 1} {1 2}
     {2 2} {3 2} {3 3} {2 3} {1 3} {0 3} {0 2} {0 1}
 }
-set tile_width    129.6                    ;# the tile's snapped outline
-set tile_height   60.48
+set tile_width    130.464                  ;# the tile's snapped outline
+set tile_height   62.64
 set channel       11.95                    ;# at most 12 um once the mirrored tiles are on the site grid
 set control_width 20.0
 set bank_height   10.0
@@ -64,15 +64,21 @@ set signal_wire_layers {M6 M7}
 # M6 straps cross every M5 supply pin of the tiles, M7 to M9 carry the current
 # to the bumps. Straps are given as layer, width, pitch, offset and the gap
 # from VDD to VSS.
+# The clock drivers and port buffers in the channels draw tens of microamps
+# each through rails of about 30 ohm/um, so the M5 straps of the top's own
+# logic stand 1.35 um apart. Sign-off feeds a tile's whole current into its
+# M5 pins along one row, so the M6 straps over the tiles stand 2.7 um apart
+# to keep that current's path along the pins short. M8 and M9 are power only
+# and take the widest strap the kit allows (2 um).
 set supply_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set supply_pin_layers {M9}
 set rail_width 0.018
 set straps {
-    M5 0.12  10.8  2.00 5.28
-    M6 0.288 10.8  2.50 5.112
-    M7 0.544 21.6  4.00 10.256
-    M8 1.6   43.2  8.00 20.0
-    M9 1.6   43.2  8.00 20.0
+    M5 0.12  2.7   1.00 1.23
+    M6 0.288 5.4   1.00 2.412
+    M7 0.544 10.8  2.00 4.856
+    M8 1.9   10.8  2.00 3.5
+    M9 1.9   10.8  2.00 3.5
 }
 # Layer pairs joined by vias, with the cut pitch where the default breaks the rules
 set connects {
