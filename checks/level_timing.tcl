@@ -10,15 +10,25 @@ foreach netlist $::env(CHECK_NETLISTS) {
 link_design $::env(CHECK_TOP)
 
 # CONSTRAINTS AND PARASITICS
+# The port budgets count from the register at the mean clock arrival, which
+# the SDC picks when it is read. It is read a second time once the clocks
+# are propagated through the extracted wires, so that the pick is made on
+# this layout's arrivals, and the parasitics follow it again because the
+# SDC's loads replace theirs.
+proc read_constraints_and_parasitics {} {
+    foreach sdc $::env(CHECK_SDC) {
+        read_sdc $sdc
+    }
+    set_propagated_clock [all_clocks]
+    read_spef $::env(CHECK_SPEF)
+    foreach {instance spef} $::env(CHECK_BLOCK_SPEF) {
+        read_spef -path $instance $spef
+    }
+}
+
 set clock_tree_built 1
-foreach sdc $::env(CHECK_SDC) {
-    read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
-read_spef $::env(CHECK_SPEF)
-foreach {instance spef} $::env(CHECK_BLOCK_SPEF) {
-    read_spef -path $instance $spef
-}
+read_constraints_and_parasitics
+read_constraints_and_parasitics
 
 report_parasitic_annotation > $::env(CHECK_OUT_DIR)/parasitics.txt
 
