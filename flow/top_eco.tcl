@@ -6,6 +6,13 @@ read_constraints_built
 if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
 read_spef -corner slow $build_dir/spef/9_route_SS.spef
 read_spef -corner fast $build_dir/spef/9_route_FF.spef
+
+# The SDC picks the register that its port budgets count from when it is
+# read, so it is read again once the clocks run through the extracted wires,
+# and the wires again after its loads.
+read_constraints_built
+read_spef -corner slow $build_dir/spef/9_route_SS.spef
+read_spef -corner fast $build_dir/spef/9_route_FF.spef
 set reports $build_dir/reports
 report_tns_by_corner routed $reports/routed_timing.txt
 
