@@ -22,7 +22,7 @@ with the reason.
      - A two-cycle Newton normalization inside the matrix recurrence allows an update only every third cycle, and outside it the loop runs away above \|a\|^2 + \|b\|^2 = 3.
      - One-cycle accumulate, with the correction -kappa e a / 2 from the state two cycles older, e clipped to [-1/2, 1], kappa = 1/4.
      - Model test at input scales 0.95, 1.00 (noise) and 1.05, asserting 1 - 2^-6 <= \|a\|^2 + \|b\|^2 <= 1 + 2^-6 on every set after convergence; bench ``workload`` and ``saturation``.
-     - closed: model test of the norm at the three scales passes, and the bench runs pass on the RTL (commit 967865e)
+     - closed: model test of the norm at the three scales passes, and the bench runs pass at 17be813
    * - R2
      - high
      - 8 phases at 1/256 turn span +-4.9 degrees, and laser noise over the loop delay has sigma about 6.5 degrees at 100 kHz.
@@ -34,7 +34,7 @@ with the reason.
      - Rotating by the in-quadrant phase alone makes a carrier at 0x3FA5 turn the frame every few tens of cycles.
      - Full-circle cos and sin from the quarter-wave table; a frame quadrant Q with hysteresis at +-(1/8 + 1/32) turn.
      - Model test and bench ``quadrant``: no flag in 10,000 cycles at 0x3FA5, one flag per quarter turn at 20 MHz.
-     - closed: model test and bench quadrant pass (967865e)
+     - closed: model test and bench quadrant pass at 17be813
    * - R4
      - medium
      - At 10 MHz the wrapped window terms come from another coefficient set and pull the argmin by a step; at half rate the previous block's terms were zeroed.
@@ -46,67 +46,67 @@ with the reason.
      - A table of sin(i/64 quarter turn) has no entry 64, so phase 0 gives cos = sin = 0.
      - Entries at sin((i + 1/2) quarter turn / 64), cosine read at 63 - i.
      - Model test at 0x0000, 0x00FF, 0x3F00 and 0x3FFF; the same phases in bench ``zeros``.
-     - closed: model test and bench zeros pass (967865e)
+     - closed: model test and bench zeros pass at 17be813
    * - R6
      - high
      - Clock gates enabled by valid alone keep reset from the loop state when ``eq_valid`` is low, and a random start with \|a\|^2 + \|b\|^2 >= 5 never recovers.
      - Reset loads the loop and coefficient registers at both levels with every gate open, held at least 8 cycles; the clipped correction of R1.
      - Four-state simulation with ``eq_valid`` low through reset; model random-start test; bench ``core_reset`` at both parities.
-     - closed: own four-state check reads no unknown control output or loop state after reset (43856ab); model random-start test and bench core_reset pass
+     - closed: own four-state check reads no unknown control output or loop state after reset (RTL of f13a865); model random-start test and bench core_reset pass
    * - R7
      - high
      - After a mask change, lanes and test phases were used before their first fresh values arrived.
      - Enables sampled with the symbol and carried; reduction by the carried ``grad_valid``; a phase counts only where all five terms had it enabled.
      - Bench ``masks`` (0x1111 to 0x3333, 0xFF to 0x7F to 0xFF), bit-exact against the model.
-     - closed: bench masks passes (967865e)
+     - closed: bench masks passes at 17be813
    * - R8
      - high
      - A quadrant change delayed by a fixed latency can land on an invalid output cycle and be lost.
      - Q travels with the valid bits; the flag is raised on the first valid output in the new quadrant.
      - Bench ``half``, ``gaps`` and ``core_reset`` (both parities).
-     - closed: bench half, gaps and core_reset pass (967865e)
+     - closed: bench half, gaps and core_reset pass at 17be813
    * - R9
      - medium
      - A toggle handshake reset on one side only loads or skips shadows by the parity of earlier commits, and a write after a commit could be swept into it.
      - Four-phase handshake, each side cleared by the other's synchronized reset, a sticky ``DEFAULTS`` bit, and ``reg_ack`` after the core's load.
      - Bench ``core_reset`` and ``cfg_reset`` after odd and even commits; bench ``regs`` with a write right after a commit.
-     - closed: bench core_reset (commits in reset, odd and even counts), cfg_reset and regs pass (967865e)
+     - closed: bench core_reset (commits in reset, odd and even counts), cfg_reset and regs pass at 17be813
    * - R10
      - medium
      - With ties to the lowest index, a block of valid zeros gives a constant phase kick that ramps the frequency.
      - Offsets that include zero, ties to the smallest offset.
      - Model test and bench ``zeros``: 2,000 cycles of zeros, then 16QAM.
-     - closed: model test and bench zeros pass (967865e)
+     - closed: model test and bench zeros pass at 17be813
    * - R11
      - medium
      - The tiles left reset two edges after the top, so the south bank accepted symbols that the tiles then cleared.
      - One path of equal depth from the synchronizer to every core register; first accepted edge stated.
      - Bench ``core_reset`` with ``eq_valid`` high across the release.
-     - closed: bench core_reset checks the first accepted edge (967865e)
+     - closed: bench core_reset checks the first accepted edge at 17be813
    * - R12
      - medium
      - Clock gating alone left the error unit and disabled rotators toggling.
      - Error-unit input registers enabled by valid and the lane's enable; AND gates on each rotator's input.
      - Per-net toggle counts from the workload on the routed netlist.
-     - open: on the routed tile the error unit and disabled rotators read 0 toggles, and one enable net 2 toggles (own isolation check at 7cd3b24)
+     - closed: on the routed tile the error unit, its input logic and both disabled phases' rotators read 0 toggles (own isolation check on the tile of a5ef122)
    * - R13
      - high
      - A tile sized at 58% of its synthesized area lands at 62 to 71% after the clock tree and repair.
      - Size from the routed area (x 1.2 / 0.58) and freeze the outline from the first routed tile.
      - First routed tile's utilization.
-     - open: the first routed tile of nine phases reads 60.3%; the outline for 58% is derived and waits for the outline freeze
+     - closed: at nine phases the first outline routed at 60.3%; the frozen 130.464 x 62.64 um outline routes at 57.8% (tile sign-off on the tree of a5ef122)
    * - R14
      - medium
      - The 595 ps insertion delay was not split, and a stock tile tree can reach 480 ps.
      - Tile tree at most 280 ps, skew 50 ps in the tile and 50 ps in the top, banks within 25 ps of their mean.
      - Tile clock latency after its tree; flat timing of the top.
-     - closed: tile 152 ps with 16 ps skew (sign-off at 48387ba); flat 584.4 ps mean and 68.5 ps skew over 75,131 registers (own flat timing, top of 811c241); the north bank misses its 25 ps by one register
+     - closed: tile 154.1 ps with 20.5 ps skew (tile sign-off on the tree of a5ef122); flat 584.2 ps mean and 60.8 ps skew over 75,131 registers, banks within 18.0 ps of their means (own clock check on the top of 95bce81)
    * - R15
      - medium
      - A 1% / 2% IR split does not hold with one feed point per bump.
      - 0.6% in the tile, 2.4% in the top, bumps at 50 um or less with spread feed points.
      - Sign-off's static drop on the tile and the top.
-     - open: the tile reads 0.31% and 0.38% (sign-off at 48387ba), the top 6.9% and 14.5% against 2.4% (sign-off at 4502f7d)
+     - closed: the tile reads 0.45% (sign-off on the tree of a5ef122), the top 1.99% on VDD and 2.01% on VSS (sign-off at 95bce81), after the top's straps were made denser and the bumps moved onto same-net strap crossings (run record of the top's power grid)
    * - R16
      - low
      - Control pins on the edge nearest the control column face away from it in mirrored tiles.

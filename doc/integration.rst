@@ -50,10 +50,13 @@ Resets
 Power
 -----
 
-- VDD and VSS are taken on an M9 mesh at a bump pattern of 50 um pitch or
-  less, each feed spread over its pad. The macro's static IR drop is budgeted
-  at 2.4% in the top's grid and 0.6% in each tile, 3% in all, so the chip's
-  own drop to the bumps must be counted separately.
+- VDD and VSS are taken from bumps on the macro's M9 straps. Each bump
+  stands on a crossing of its own net's M8 and M9 straps, which run every
+  10.8 um per net, and the bumps of each net form a 43.2 um lattice, the
+  two lattices offset by (27, -16.2) um (98 bumps a net, 22.9 um apart at
+  the closest). ``flow/bumps.py`` lists them. The macro's static IR drop is
+  budgeted at 2.4% in the top's grid and 0.6% in each tile, 3% in all, so
+  the chip's own drop to the bumps must be counted separately.
 
 Test
 ----

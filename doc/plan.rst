@@ -592,6 +592,35 @@ pattern of 50 um pitch or less, each feed spread over its pad. The 3% static
 IR drop is shared as 0.6% in the tile and 2.4% in the top, because the top's
 mesh carries the whole block's current to the bumps (design review R15).
 
+The top's straps are sized from the drop, per net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width, um
+     - pitch per net, um
+     - reason
+   * - M5
+     - 0.12
+     - 2.7
+     - clock drivers and port buffers in the channels sit within 1.35 um of a via of each rail
+   * - M6
+     - 0.288
+     - 5.4
+     - crosses the tiles' M5 pins every 2.7 um, keeping the current's path along the pins short
+   * - M7
+     - 0.544
+     - 10.8
+     - within 5.4 um of every M8 strap of its net
+   * - M8, M9
+     - 1.9
+     - 10.8
+     - power only, at the kit's widest strap (2 um)
+
+Each bump stands on a crossing of its own net's M8 and M9 straps, in a
+43.2 um lattice per net (integration notes, power).
+
 RTL freeze
 ----------
 

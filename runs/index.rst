@@ -6,6 +6,12 @@ corners of the run, at the slow corner for setup, in ps. A commit in
 parentheses means the run was made on the working tree that became that
 commit. Records of the runs are beside this table.
 
+The history of this repository begins at e7b6344, which holds the working
+tree of the earlier runs as it stood. Commits named in the rows and records
+before the run "R18 and R19, rebuild" belong to an earlier history that
+was not kept, so they can't be checked out. Every figure in the README comes
+from a run of the present history.
+
 .. list-table::
    :header-rows: 1
 
@@ -163,3 +169,80 @@ commit. Records of the runs are beside this table.
      -
      - 75,131 registers, skew 68.5 ps, mean 584.4 ps
      - top-signoff
+   * - R18 and R19, rebuild
+     - a5ef122
+     - tile
+     - sign-off
+     - +11.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 26,187 cells synthesized, 57.8% routed, IR 0.45%
+     - rebuild-r18-r19
+   * - IR, earlier grid, new outline
+     - (4e96f8a)
+     - top
+     - sign-off, ir alone
+     -
+     -
+     -
+     -
+     -
+     - 4.62% on VDD with the tiles drawing nothing
+     - top-power-grid
+   * - IR, dense straps, bumps on crossings
+     - (4e96f8a)
+     - top
+     - sign-off, ir alone
+     -
+     -
+     -
+     -
+     -
+     - 2.26% VDD, 2.88% VSS
+     - top-power-grid
+   * - IR, M6 at 2.7 um
+     - 4e96f8a
+     - top
+     - sign-off, ir alone
+     -
+     -
+     -
+     -
+     -
+     - 1.99% VDD, 2.01% VSS
+     - top-power-grid
+   * - port cells in the banks, trial
+     - (95bce81)
+     - top
+     - own flat timing
+     - +8.1
+     -
+     - -7.0
+     -
+     -
+     - not adopted
+     - flat-ports
+   * - whole sign-off
+     - 95bce81
+     - top
+     - sign-off
+     - +37.1
+     - 0
+     - +8.4
+     - 0
+     - router 0
+     - 18,083 own cells synthesized, 436,925 in all, IR 1.99% and 2.01%
+     - top-power-grid
+   * - flat timing, both levels
+     - 95bce81
+     - top and tiles
+     - own flat check
+     - -16.8
+     -
+     - +8.6
+     -
+     -
+     - 75,131 registers
+     - flat-ports

@@ -1,0 +1,59 @@
+Flat timing of the soft-symbol ports
+====================================
+
+The own flat check times both levels' routed netlists together, each tile
+with its own parasitics (``make check-flat-timing``). On the top of 95bce81
+it meets setup and hold everywhere except the soft-symbol outputs at the
+slow corner:
+
+::
+
+   Startpoint: u_out_bank.g_lane[14].lane_data[8]$_DFF_P_
+   Endpoint: soft_data[344] (output port clocked by clk)
+    613.76  613.76   clock network delay (propagated)
+    134.07  747.83 v lane_data[8]$_DFF_P_/QN (SDFHx2_ASAP7_75t_R)
+     23.83  771.66 ^ _25111_/Y (INVx1_ASAP7_75t_L)
+     38.67  810.33 ^ hold31052/Y (HB1xp67_ASAP7_75t_R)
+     88.11  898.44 ^ output17172/Y (BUFx2_ASAP7_75t_R)
+    532.95 1602.95   clock network delay (propagated)    [reference register]
+   -695.00  894.55   output external delay
+            -16.81   slack (VIOLATED)
+
+Sign-off times the top with the tiles' Liberty views, and the flow's last
+repair read the same paths at +25.7 ps.
+
+What was found
+--------------
+
+- The check itself read the SDC before the clocks were propagated, so the
+  register that the port budgets count from was picked on ideal clocks.
+  It now reads the constraints and parasitics a second time, and the flow's
+  last repair at the top does the same. The figure above is after that fix;
+  the +22.5 ps of the earlier flat run in the table came from the check
+  before it.
+- The register sits 11 um from its pin, but the inverter behind its QN and
+  the port buffer stand 47 um away in the channel between the first two tile
+  columns. Repair on the global routes put them there: at detailed placement
+  they stood next to the pin.
+- In flat timing the tiles' registers arrive at 583.2 ps and the top's own
+  registers at 603.9 ps. The top's tree is balanced against the tile's own
+  mean latency (154.7 ps, from the tile's routed run), but inside the top
+  the tile pins arrive at 437.6 ps and the tile adds 145.6 ps, so the banks
+  stand about 20 ps late against the block's mean, and the outputs lose it.
+
+Trial, not adopted
+------------------
+
+In a separate build, the port buffers and the inverters behind the bank
+registers joined their bank's placement region after ``buffer_ports``. The
+slow-corner setup of the outputs came to +8.1 ps, but hold at the fast
+corner failed by 7.0 ps on the same ports, which the flow's own view did not
+see. The change was taken back, and the layout under sign-off is the one
+above.
+
+Next
+----
+
+Balance the top's tree against the tiles' arrival in the top's own context,
+keep the port cells in their banks, and judge both by the flat check at both
+corners before a whole sign-off run.
