@@ -27,8 +27,8 @@ The model's tests for R18 and R19 fail on the old model (the frame check
 sees a quarter-turn change at every one of 86 steps without the turn; the
 half-rate check finds tiles 14 and 15 without a winner).
 
-The tile's first mutation run on the new RTL (tile sign-off,
-``--only`` not used, at f13a865) left two functional survivors, one in the
+The tile's first whole sign-off run on the new RTL left two functional
+survivors, one in the
 fallback's eligibility and one in the argmin's handling of an ineligible
 edge phase. Neither had a bench run that reached it: the fallback only ever
 ran with the own symbol invalid. The ``quadrant`` case now runs 10 MHz with
@@ -72,5 +72,12 @@ and winners on every block. The isolation miss went with the same change:
 a tile's winner is found on every valid symbol, so the load enable of an
 unselected lane's error unit no longer has a term of its own that toggles.
 
-Figures of the tile come from its sign-off run at f13a865 and the own checks
-(``make own-checks-tile``) on that layout.
+Figures of the tile come from its whole sign-off run on the tree of a5ef122
+and the own checks (``make own-checks-tile``) on that layout:
+
+::
+
+   OPEN  mutants      1 of 2 items passed, 780 s
+           fail control: 60 % (at least 70), 12 of 20 caught (2 others proved equivalent, 1 set aside)
+   PASS  ir           2 of 2 items passed
+   SIGNOFF OPEN longan_tile (not signed off): 25 passed; open: mutants

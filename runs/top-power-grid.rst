@@ -54,6 +54,19 @@ Fixes
      - 2.01%
      - tile centres
 
+The top's whole run at 95bce81, on the layout of ir-3 after its last
+repair, read 1.99% on VDD and 2.01% on VSS (14.1 mV). Its ir check still
+failed, on the two rows of the open list that it had been given for the
+earlier grid; with those removed, the check alone passed:
+
+::
+
+   FAIL  ir           2 of 4 items passed, 5572 s
+           fail pending/drop/VDD: nothing fails under the pending row longan:ir:drop/VDD: remove the row
+   SIGNOFF FAIL longan (not signed off): 27 passed; failed: ir; open: levels
+   ...
+   PASS  ir           2 of 2 items passed, 1950 s      (--only ir, tree of a8a2034)
+
 In ir-2 and ir-3 the tiles draw the power of their own sign-off run
 (21.98 mW each), 384 mW in all. Sign-off feeds a tile's whole current into
 its M5 pins along the tile's middle row, so the current has to run along

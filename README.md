@@ -19,50 +19,60 @@ The picture is drawn by `make pictures` from the routed top.
 ## Status
 
 **Not signed off.** Both levels are routed, have a GDS and have had a whole
-run of the sign-off command in both modes. The tile passes 25 of its 26
-checks, all but its control-logic mutants. The top passes 27 checks, among
-them timing at every corner in both modes, gate-level simulation,
-equivalence, coverage, mutants, crossings, clocks, DRC and LVS, and fails
-the static IR drop (6.9% and 14.5% against its 2.4%) and the levels check,
-which waits for the tile's run to pass (`runs/top-signoff.rst`). Flat timing
-across both levels meets setup and hold. The block holds 437,515 cells in
-all, and draws 384 mW at the typical corner on the workload. The RTL is frozen at commit 8fa49f1;
-later RTL changes need a reason from a report, a review or a failing test.
-Each open item stands in `signoff/pending` with its figure.
+run of the sign-off command in both modes on the present layouts. The tile
+passes 25 of its 26 checks and is OPEN on its control-logic mutants alone
+(12 of 20 caught, 14 needed). The top passes 27 checks, among them timing
+at every corner in both modes, gate-level simulation, equivalence, coverage,
+mutants, crossings, clocks, DRC and LVS. In that run its static IR drop
+read 1.99% and 2.01% against its 2.4%, but the check failed on two rows of
+the open list that no longer applied; a run of that check alone after the
+rows were removed says PASS (`--only ir` on the tree of a8a2034, layout of
+95bce81). The top's levels check stays OPEN while the tile is. The own flat
+timing of both levels meets hold and every setup path but the soft-symbol
+outputs, which miss by 16.8 ps (`runs/flat-ports.rst`). The block holds 436,925 cells and draws 384.5 mW at the
+typical corner on the workload. Open items stand in `signoff/pending` with
+their figures.
+
+The RTL was frozen after the first full pass of both levels, and changed
+since only for design review findings R18 and R19 (the soft symbols' frame
+at a quadrant step, and window terms of missing symbols), at f13a865. The
+outline is frozen at 130.464 x 62.64 um for the tile and 622.08 x 311.04 um
+(193,492 um2) for the top.
 
 ## Targets
 
 Figures are from the sign-off command (`signoff run`) unless the source
 names one of the project's own checks (`make own-checks`, `checks/`), which
-cover what the command does not measure. Runs are described in `runs/`.
-The files under `tests/fixtures/` with DEF, SPEF and netlist suffixes are
-small hand-written bad inputs for the own checks' self-tests, not build
-products.
+cover what the command does not measure. The tile's whole run was made on
+the tree of a5ef122 and the top's at 95bce81; the own checks ran on those
+layouts. Runs are described in `runs/`. The files under `tests/fixtures/`
+with DEF, SPEF and netlist suffixes are small hand-written bad inputs for
+the own checks' self-tests, not build products.
 
 | target | limit | measured | source | status |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 32 ps uncertainty | slack >= 0 at 1,070 ps | tile +15.3 ps; top +64.0 ps (tiles by their views); flat across both levels +22.5 ps | tile whole run at 48387ba; top whole run at 4502f7d (layout of 811c241); own flat timing on the top of 811c241 | closed |
-| hold at FF, 10 ps uncertainty | slack >= 0 | tile +9.1 ps; top +6.1 ps in func, +1.8 ps in shift; flat +3.9 ps | as above | closed |
-| configuration clock | 250 MHz, 120 ps | met within the +64.0 ps above, crossings bounded at 1.0 ns | top whole run | closed |
-| port budgets | eq_ 480 ps in, soft_ 695 ps out, reg_ 2.0 ns | slack met on every port path; port registers within 52.4 ps of their mean (sign-off allows 53.5) | top whole run | closed |
-| core skew, flat | <= 100 ps | 68.5 ps over 75,131 registers | own flat timing, top of 811c241 | closed |
-| mean insertion delay, flat | 595 ps | 584.4 ps at SS | own flat timing, top of 811c241 | closed within the own check's 25 ps |
-| tile clock tree | <= 280 ps, skew <= 50 ps | 152.5 ps, 16.3 ps | tile whole run at 48387ba | closed |
-| port banks | within 25 ps of each bank's mean | south 14.3 ps, north 53.5 ps | own clock check, top of 811c241 | open (north) |
-| tile utilization | 58% routed | 60.3% | tile whole run at 48387ba, own check | open, outline for 58% derived |
-| channels between tiles | <= 12 um | 11.98 um | own check, top of 811c241 | closed |
-| routing layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | as set | target check in CI at de5d988; sign-off routing in both whole runs | closed |
-| static IR drop | 0.6% tile, 2.4% top | tile 0.38%; top 6.9% VDD, 14.5% VSS | whole runs | open (top) |
-| SLVT share | <= 35% of cells | tile 18.6%, top 11.9%, both levels 18.1% | own check on the layouts of 48387ba and 811c241 | closed |
-| idle and half-rate power | <= 15% and <= 60% of full load | 3.6% and 54.6% (all 16 tiles, routed tile netlist, TT) | own power check at 7cd3b24 | closed for the tiles; the top's own cells not yet simulated |
-| flops behind clock gates | >= 92% | tile 98.7%, top 98.0% | own check on the netlists of 48387ba | closed |
-| operand isolation | no toggles in an unselected lane's error unit or a disabled phase | 0 in the unit and both rotators; 2 on one enable net | own check at 7cd3b24 | open |
+| setup at SS, 5% OCV, 32 ps uncertainty | slack >= 0 at 1,070 ps | tile +11.1 ps; top +37.1 ps (tiles by their views); flat across both levels -16.8 ps on the soft_ outputs, every other path met | tile and top whole runs; own flat timing | closed at each level; open flat, on the soft_ outputs (runs/flat-ports.rst) |
+| hold at FF, 10 ps uncertainty | slack >= 0 | tile +10.1 ps; top +8.4 ps in both modes; flat +8.6 ps | as above | closed |
+| configuration clock | 250 MHz, 120 ps | met within the top's slack above, crossings bounded at 1.0 ns | top whole run | closed |
+| port budgets | eq_ 480 ps in, soft_ 695 ps out, reg_ 2.0 ns | met in the top's run, port registers within 23.1 ps of their mean; flat: see setup | top whole run | closed at the top's level |
+| core skew, flat | <= 100 ps | 60.8 ps over 75,131 registers | own clock check | closed |
+| mean insertion delay, flat | 595 ps | 584.2 ps at SS | own clock check | closed within the check's 25 ps |
+| tile clock tree | <= 280 ps, skew <= 50 ps | 154.1 ps, 20.5 ps | tile whole run | closed |
+| port banks | within 25 ps of each bank's mean | south 9.6 ps, north 18.0 ps | own clock check | closed |
+| tile utilization | 58% routed | 57.8% | tile whole run, own check | closed |
+| channels between tiles | <= 12 um | 11.98 um | own check | closed |
+| routing layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | as set | target check in CI at 95bce81; routing in both whole runs | closed |
+| static IR drop | 0.6% tile, 2.4% top | tile 0.45%; top 1.99% VDD, 2.01% VSS | tile whole run; top whole run and its IR check alone after a8a2034 | closed |
+| SLVT share | <= 35% of cells | tile 18.1%, top 9.9%, both levels 17.5% | own check | closed |
+| idle and half-rate power | <= 15% and <= 60% of full load | tiles 3.36% and 57.15%; the top's own cells 3.66% and 58.13% | own power check | closed |
+| flops behind clock gates | >= 92% | tile 98.74%, top 96.51% | own check | closed |
+| operand isolation | no toggles in an unselected lane's error unit or a disabled phase | 0 in the unit, its input logic and both rotators | own check | closed |
 | throughput | 16 symbols per cycle | 16.0 | bench workload in both whole runs | closed |
 | loop latency | <= 26 cycles | 20 | specification, bench bit-exact against the model | closed |
-| size | tile about 26,000, top about 14,000 of its own | tile 26,307; top 16,768 of its own synthesized | size check in both whole runs | closed |
-| scan | 8 chains a tile, 3 + 1 in the top | 132 chains shift clean, 557 to 558 flops a tile chain | own scan shift check on the netlists of 48387ba | closed |
-| reset to a known state | no control output unknown | 0 unknown after reset | own four-state check at 43856ab | closed |
-| mutants | 26 of 30, 14 of 20 control | top 28 of 30, 16 of 20; tile 27 of 30, 12 of 20 | CI run; tile whole run at 48387ba | open (tile control) |
+| size | tile about 26,000, top about 14,000 of its own | tile 26,187; top 18,083 of its own synthesized | size check in both whole runs | closed |
+| scan | 8 chains a tile, 3 + 1 in the top | 132 chains shift clean, 557 to 558 flops a tile chain | own scan shift check | closed |
+| reset to a known state | no control output unknown | 0 unknown after reset | own four-state check | closed |
+| mutants | 26 of 30, 14 of 20 control | top 28 of 30, 16 of 20; tile 28 of 30, 12 of 20 | whole runs | open (tile control) |
 | DRC and LVS | clean | tile and top clean | whole runs | closed |
 
 ## Repository
@@ -88,8 +98,8 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the
 
 | command | does |
 |---|---|
-| `make ci` | the test command (about 30 minutes at 8 threads): cases current, model tests, sign-off of the design and bench with coverage and mutants, the tile's flow through placement with an equivalence proof of its placed netlist, early sign-off of both levels, the floorplan and scan target check, and the own checks' self-tests |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on the tile and then the top, and the own checks |
+| `make ci` | the test command (about 36 minutes at 8 threads; passed from a clean clone at 95bce81): cases current, the bump map current, model tests, sign-off of the design and bench with coverage and mutants, the tile's flow through placement with an equivalence proof of its placed netlist, early sign-off of both levels, the floorplan and scan target check, and the own checks' self-tests |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on the tile and then the top, and the own checks (not yet run end to end as one command; the layouts above were built by its make targets from an empty build folder) |
 | `make tile-handoff`, `make top-gds` | one level's layout and views |
 | `make own-checks`, `make own-checks-report` | the own checks and their table |
 | `make -f tb/bench.mk bench` | the twelve bench runs in Verilator |
