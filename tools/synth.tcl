@@ -35,6 +35,10 @@ set_design_rules -same_polarity
 foreach box $boxes { read_rtl -blackbox $box }
 if {$resets ne ""} { set_reset_inputs $resets }
 read_rtl -top $top -include [file dirname [lindex $rtl_files 0]] {*}$rtl_files
+
+# Units kept whole only for the size report by unit; the layout takes the
+# flat netlist
+if {[info exists env(SYNTH_KEEP)] && $env(SYNTH_KEEP) ne ""} { set_keep_hierarchy {*}$env(SYNTH_KEEP) }
 read_sdc -read_dir /opt/signoff $sdc
 
 # CLOCK GATING
