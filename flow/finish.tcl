@@ -31,6 +31,32 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
 # Mean insertion delay at the registers, slow corner, as the port budgets count it
 set mean_latency [mean_clock_arrival clk slow]
 
+# LATENCY IN PLACE
+# In the top a BUFx12f leaf buffer stands 1.5 um from clk, which gives the
+# root a sharper edge than the SDC's port driver does, so the tile adds
+# about 9 ps less in place. The top's tree is balanced to these figures.
+# Early and late arrivals are kept apart, with the SDC's 5% derates divided
+# out, because the flat block's hold checks take the late one and its setup
+# checks the early one.
+set_driving_cell -lib_cell BUFx12f_ASAP7_75t_SL -pin Y [get_ports clk]
+read_spef -corner slow $build_dir/spef/11_eco_SS.spef
+read_spef -corner fast $build_dir/spef/11_eco_FF.spef
+set in_place {}
+foreach corner {slow fast} {
+    set early 0.0
+    set late 0.0
+    set pins [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins]
+    foreach pin $pins {
+        sta::with_output_to_variable report [list report_arrival -scene $corner -digits 3 $pin]
+        if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $report -> pin_early pin_late]} {
+            error "finish: no rising clk arrival at [get_full_name $pin]"
+        }
+        set early [expr {$early + $pin_early / 0.95}]
+        set late [expr {$late + $pin_late / 1.05}]
+    }
+    dict set in_place $corner [list [expr {$early / [llength $pins]}] [expr {$late / [llength $pins]}]]
+}
+
 # CELLS
 set counts [dict create cells 0 registers 0 clock_buffers 0 filler 0 tap 0 slvt 0]
 set cell_area 0.0
@@ -55,6 +81,10 @@ puts $summary [format "slvt_pct %.1f" [expr {100.0 * [dict get $counts slvt] / [
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
 puts $summary [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $core_area}]]
 puts $summary [format "mean_latency_slow_ps %.1f" $mean_latency]
+dict for {corner pair} $in_place {
+    puts $summary [format "mean_latency_in_place_%s_early_ps %.1f" $corner [lindex $pair 0]]
+    puts $summary [format "mean_latency_in_place_%s_late_ps %.1f" $corner [lindex $pair 1]]
+}
 puts $summary "drc_markers $drc_count"
 puts $summary "antenna_violations $antennas"
 close $summary

@@ -116,7 +116,7 @@ set clock_leaf_offset   1.5                    ;# um north of a tile's clk pin
 set clock_pad_buffer    BUFx4_ASAP7_75t_L
 set clock_pad_step      24.0                   ;# ps, first guess of one pad buffer's delay
 set clock_fine_pad_buffer BUFx2_ASAP7_75t_SL
-set clock_fine_pad_step 13.0                   ;# ps
+set clock_fine_pad_step 17.0                   ;# ps
 set clock_buffers       {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer   BUFx24_ASAP7_75t_SL
 set clock_own_skew      50                     ;# ps, the top's share of the 100 ps flat skew
@@ -125,6 +125,17 @@ set clock_max_slew      50                     ;# ps at the slow corner, so the 
 # REPAIR AFTER THE TREE
 set hold_margin 10                             ;# ps, kept until extraction
 set hold_cells  HB*_ASAP7_75t_*
+
+# PORT PATHS
+# Port cells stay in their bank's region through every repair. The budgets
+# repeat the SDC's, and hold at the ports is repaired to its own margin.
+set bank_ports {
+    south_bank {eq_valid eq_data*}
+    north_bank {soft_valid soft_data* soft_qjump}
+}
+set port_input_delay  480.0                    ;# ps, eq_ from the equalizer
+set port_output_delay 695.0                    ;# ps, soft_ to the demapper
+set port_hold_margin  5.0                      ;# ps at the ports, either reference
 
 # GLOBAL ROUTE
 # Short nets in the control column and the banks crowd M2 and M3, so those

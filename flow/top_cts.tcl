@@ -16,6 +16,8 @@ set_wire_rc -signal -layers $signal_wire_layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
 
 source flow/sweep_dead.tcl
+source flow/top_ports.tcl
+keep_port_cells_in_banks
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -23,13 +25,14 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # TILE LATENCY
 # Each tile's own tree adds its mean latency behind the tile's clk pin, as
-# the tile's routed run measured it at the slow corner.
+# the tile's routed run measured it at the slow corner with the top's leaf
+# buffer driving clk.
 set summary [open $::env(TILE_SUMMARY)]
 set text [read $summary]
 close $summary
-if {![regexp -line {^mean_latency_slow_ps\s+([0-9.]+)} $text -> tile_latency]
+if {![regexp -line {^mean_latency_in_place_slow_late_ps\s+([0-9.]+)} $text -> tile_latency]
     || ![regexp -line {^registers\s+([0-9]+)} $text -> tile_register_count]} {
-    error "top_cts: no mean_latency_slow_ps or registers in $::env(TILE_SUMMARY)"
+    error "top_cts: no mean_latency_in_place_slow_late_ps or registers in $::env(TILE_SUMMARY)"
 }
 set tile_target [expr {$clock_insertion - $tile_latency}]
 puts [format "top_cts: tile latency %.1f ps, so the tile pins are due at %.1f ps and the top's registers at %.1f ps" \
@@ -207,14 +210,14 @@ build_branch clk_tile $tile_pins $tile_trunk
 detailed_placement
 
 # ARRIVALS
-# The insertion delay of a pin is its rising clock's arrival at the slow
-# corner, midway between the early and the late edge.
+# The insertion delay of a pin is its rising clock's late arrival at the
+# slow corner, with the SDC's 5% derate divided out.
 proc arrival {pin} {
     sta::with_output_to_variable report [list report_arrival -scene slow -digits 3 $pin]
     if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $report -> early late]} {
         error "top_cts: no rising clk arrival at [get_full_name $pin]"
     }
-    expr {($early + $late) / 2.0}
+    expr {$late / 1.05}
 }
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
@@ -308,25 +311,38 @@ foreach {level master step} [list gate $clock_pad_buffer $clock_pad_step leaf $c
 # Both branches are delayed until their means reach their targets. What
 # both lack goes in at the common root, so that as little of the padding as
 # possible lies off the path that the tiles and the top's registers share.
-# Coarse pads go in first, as many as fit below the target, and fine pads
-# close the rest. They stand in front of the first buffer of their branch,
-# which keeps driving the branch's long wire.
-foreach {master step rounding} [list $clock_pad_buffer $clock_pad_step floor $clock_fine_pad_buffer $clock_fine_pad_step round] {
-    set tile_missing [expr {$tile_target - $tile_mean}]
-    set own_missing [expr {$clock_insertion - $own_mean}]
-    set common [expr {int([tcl::mathfunc::$rounding [expr {min($tile_missing, $own_missing) / $step}]])}]
-    if {$common > 0} {
-        insert_pads [[$block findInst clk_root] findITerm A] $common $master
-        set before $tile_mean
-        lassign [measure "$common pads before clk_root"] tile_mean own_mean
-        set step [expr {max(1.0, ($tile_mean - $before) / $common)}]
-    }
-    foreach {first target} [list clk_tile_pad_0 $tile_target clk_own_pad_0 $clock_insertion] {
-        set mean [expr {$first eq "clk_tile_pad_0" ? $tile_mean : $own_mean}]
-        set count [expr {int([tcl::mathfunc::$rounding [expr {($target - $mean) / $step}]])}]
-        if {$count < 1} continue
-        insert_pads [[$block findInst $first] findITerm A] $count $master
-        lassign [measure "$count pads before $first"] tile_mean own_mean
+# Coarse pads go in first, as many as fit below the target. They stand in
+# front of the first buffer of their branch, which keeps driving the
+# branch's long wire.
+set step $clock_pad_step
+set common [expr {int(floor(min($tile_target - $tile_mean, $clock_insertion - $own_mean) / $step))}]
+if {$common > 0} {
+    insert_pads [[$block findInst clk_root] findITerm A] $common $clock_pad_buffer
+    set before $tile_mean
+    lassign [measure "$common pads before clk_root"] tile_mean own_mean
+    set step [expr {max(1.0, ($tile_mean - $before) / $common)}]
+}
+foreach {first target} [list clk_tile_pad_0 $tile_target clk_own_pad_0 $clock_insertion] {
+    set mean [expr {$first eq "clk_tile_pad_0" ? $tile_mean : $own_mean}]
+    set count [expr {int(floor(($target - $mean) / $step))}]
+    if {$count < 1} continue
+    insert_pads [[$block findInst $first] findITerm A] $count $clock_pad_buffer
+    lassign [measure "$count pads before $first"] tile_mean own_mean
+}
+
+# Fine pads then go into each branch one at a time, while the next one
+# still brings its mean closer to the target. A fine pad at the root would
+# move both branches by a whole step. The ECO trims what remains on the
+# extracted wires.
+foreach {first target} [list clk_tile_pad_0 $tile_target clk_own_pad_0 $clock_insertion] {
+    set step $clock_fine_pad_step
+    set mean [expr {$first eq "clk_tile_pad_0" ? $tile_mean : $own_mean}]
+    while {$target - $mean > $step / 2.0} {
+        insert_pads [[$block findInst $first] findITerm A] 1 $clock_fine_pad_buffer
+        lassign [measure "a fine pad before $first"] tile_mean own_mean
+        set after [expr {$first eq "clk_tile_pad_0" ? $tile_mean : $own_mean}]
+        set step [expr {max(1.0, $after - $mean)}]
+        set mean $after
     }
 }
 detailed_placement
@@ -369,6 +385,7 @@ set clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set_port_windows $hold_margin
 repair_design
 repair_timing -setup -skip_last_gasp
 
@@ -376,6 +393,7 @@ repair_timing -setup -skip_last_gasp
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_cells]
+keep_port_cells_in_banks
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

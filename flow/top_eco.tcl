@@ -15,6 +15,97 @@ read_spef -corner slow $build_dir/spef/9_route_SS.spef
 read_spef -corner fast $build_dir/spef/9_route_FF.spef
 set reports $build_dir/reports
 report_tns_by_corner routed $reports/routed_timing.txt
+source flow/top_ports.tcl
+
+# CLOCK TRIM
+# The tree was padded on placement estimates, and on the extracted wires the
+# tile pins came about 11 ps early. The pads in front of the branches change
+# threshold flavour, which keeps their footprint and their wires, until the
+# tiles' registers (pin arrival plus latency in place) reach the insertion
+# delay and the top's own registers meet them, each within the trim step.
+set latency_in_place [dict get [read_tile_summary] slow late]
+set tile_pins [tile_clock_pins]
+set own_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_property $pin instance] is_macro]} continue
+    if {"clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
+    lappend own_pins $pin
+}
+proc tile_registers_arrival {} { expr {[mean_arrival $::tile_pins slow late] + $::latency_in_place} }
+proc own_registers_arrival {} { mean_arrival $::own_pins slow late }
+
+# A branch's first buffer and the pads in front of it, back to clk_root.
+# Coarse pads are LVT and can only speed up, fine pads and the first
+# buffers SLVT and can only slow down, so every branch can move both ways.
+proc pad_chain {first} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $first]
+    set chain [list $inst]
+    while {1} {
+        set driver ""
+        foreach pin [[[$inst findITerm A] getNet] getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+        }
+        if {$driver eq "" || ![string match clk_pad_* [$driver getName]]} break
+        lappend chain $driver
+        set inst $driver
+    }
+    return $chain
+}
+
+proc flavours {inst} {
+    set name [[$inst getMaster] getName]
+    regexp {^(.*_75t_)(L|R|SL)$} $name -> stem current
+    lmap tag {L R SL} { if {$tag eq $current} continue; set _ $stem$tag }
+}
+
+proc set_master {inst master} {
+    set cell [get_cells [$inst getName]]
+    unset_dont_touch $cell
+    replace_cell $cell [get_lib_cells $master]
+    set_dont_touch $cell
+}
+
+# Greedy: each round takes the single flavour change that brings the figure
+# closest to its target, and stops when none brings it closer
+proc trim {label chain figure target} {
+    set value [$figure]
+    for {set round 0} {$round < 16} {incr round} {
+        set best [list [expr {abs($value - $target)}] "" "" $value]
+        foreach inst $chain {
+            set original [[$inst getMaster] getName]
+            foreach master [flavours $inst] {
+                set_master $inst $master
+                set trial [$figure]
+                if {abs($trial - $target) < [lindex $best 0] - 0.5} {
+                    set best [list [expr {abs($trial - $target)}] $inst $master $trial]
+                }
+            }
+            set_master $inst $original
+        }
+        lassign $best gap inst master trial
+        if {$inst eq ""} break
+        puts [format "clock trim: %s: %s to %s, %.1f ps to %.1f ps against %.1f" $label [$inst getName] $master $value $trial $target]
+        set_master $inst $master
+        set value $trial
+    }
+    return $value
+}
+
+set tiles_before [tile_registers_arrival]
+set own_before [own_registers_arrival]
+set common [pad_chain clk_root]
+set tiles_after [trim "tiles" [concat $common [pad_chain clk_tile_pad_0]] tile_registers_arrival $clock_insertion]
+set own_after [trim "own" [pad_chain clk_own_pad_0] own_registers_arrival $tiles_after]
+set out [open $reports/clock_trim.txt w]
+puts $out [format "tile_registers_ps before %.1f after %.1f" $tiles_before $tiles_after]
+puts $out [format "own_registers_ps before %.1f after %.1f" $own_before $own_after]
+close $out
+puts [format "clock trim: tile registers %.1f to %.1f ps, own registers %.1f to %.1f ps" \
+    $tiles_before $tiles_after $own_before $own_after]
+read_constraints_built
+read_spef -corner slow $build_dir/spef/9_route_SS.spef
+read_spef -corner fast $build_dir/spef/9_route_FF.spef
 
 # REPAIR ON EXTRACTED WIRES
 # The global routes of the top read setup up to 160 ps worse than the
@@ -27,6 +118,7 @@ set held_ports [get_ports -quiet scan_en]
 unset_case_analysis $held_ports
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 $held_ports
+set_port_windows $eco_hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -48,6 +140,7 @@ report_tns_by_corner shift_repaired
 unset_case_analysis $held_ports
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 1 $held_ports
+keep_port_cells_in_banks
 detailed_placement
 global_route -end_incremental
 

@@ -9,6 +9,7 @@ if {$step eq "global"} {
     open_top_stage 7_cts
     read_constraints_built
     if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
+    source flow/top_ports.tcl
 
     # GLOBAL ROUTE
     # Over the tiles only M6 and M7 are free, and the buses between the
@@ -25,6 +26,7 @@ if {$step eq "global"} {
     # scan_en is freed from its case analysis while slew is mended, or its
     # tree to the tiles' pins keeps every load it has
     global_route -start_incremental
+    set_port_windows $hold_margin
     set held_ports [get_ports -quiet scan_en]
     unset_case_analysis $held_ports
     repair_design
@@ -37,6 +39,7 @@ if {$step eq "global"} {
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use [get_lib_cells $hold_cells]
     repair_design
+    keep_port_cells_in_banks
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/congestion.rpt
     estimate_parasitics -global_routing
