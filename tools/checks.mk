@@ -7,9 +7,13 @@ CHECK_THREADS ?= 4
 CHECK_SIMULATE = $(SIMULATOR) sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --seed 1
 
 # A tile netlist replaying recorded ports, with SAIF activity from a given time
-CHECK_REPLAY = $(CHECK_SIMULATE) +define+RANDOM_START -f {files} --top tile_replay_tb \
+CHECK_REPLAY = $(CHECK_SIMULATE) $(REPLAY_ARGUMENTS)
+REPLAY_ARGUMENTS = +define+RANDOM_START -f {files} --top tile_replay_tb \
     --activity {activity} --activity-scope tile_replay_tb.dut --activity-from {from_ps} \
     +record={record} +cycles={cycles} +last={last}
+
+# The same replay on one thread, compiling too, for CHECK_THREADS replays side by side
+CHECK_REPLAY_SINGLE = $(SIMULATOR) sim --timescale 1ns/1ps --threads 1 --build-threads 1 --seed 1 $(REPLAY_ARGUMENTS)
 
 # The bench on the top's netlist and its tiles, with SAIF activity of the whole block
 CHECK_NETLIST_BENCH = $(CHECK_SIMULATE) +define+RANDOM_START -f {files} --top longan_tb \
