@@ -42,16 +42,17 @@ MAX_SKEW_PS         := 100
 MAX_BANK_SPREAD_PS  := 25
 
 # Our own allowances, which no target gives. The mean insertion delay is held
-# within the port banks' spread of 595 ps. Unused outputs of adder cells
-# drive no wire and so have no parasitics (13 in the tile).
-LATENCY_TOLERANCE_PS := 25
+# within the hold uncertainty of 595 ps, which is what integration can absorb
+# against the demapper's clock. Unused outputs of adder cells drive no wire
+# and so have no parasitics (13 in the tile).
+LATENCY_TOLERANCE_PS := 10
 MAX_UNANNOTATED_TILE := 20
 MAX_UNANNOTATED_FLAT := 400
 
 TILE_CHECKS := scan_shift_tile clock_gating_tile threshold_share_tile utilization_tile clock_tile \
     isolation_tile power_ratio_tile
 TOP_CHECKS  := reset_x channels_top scan_shift_top clock_gating_top threshold_share_top clock_top \
-    flat_timing power_ratio_top
+    flat_timing power_ratio_top power_ratio_block
 own_target   = check-$(subst _,-,$(1))
 
 # BUILD PRODUCTS
@@ -228,6 +229,28 @@ check-power-ratio-top: $(CHECKS)/top/cells.v $(CHECKS)/top/bench.f
 	    --idle-max-pct $(MAX_IDLE_PCT) --half-max-pct $(MAX_HALF_PCT) \
 	    --work $(CHECKS)/power_top --out $(CHECKS)/power_ratio_top.json
 
+# The block's sixteen tiles each replay their own ports as above, and the top's
+# own cells take the bench with the tiles as RTL, which the replays show to
+# match the routed tiles at every compared output. Replays run side by side,
+# CHECK_THREADS of them on one thread each.
+BLOCK_TILE_RTL := $(filter $(addprefix $(RTL_DIR)/,lgn_clock_gate.sv lgn_isolate.sv tile_%.sv longan_tile.sv),$(RTL))
+
+$(CHECKS)/top/bench_rtl_tiles.f: CHECK_ALWAYS
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $(CHECKS)/top/cells.v $(TOP_NETLIST) $(PACKAGE) $(BLOCK_TILE_RTL) tb/longan_tb.sv) > $@
+
+check-power-ratio-block: $(CHECKS)/tile/cells.v $(CHECKS)/top/cells.v $(CHECKS)/top/bench_rtl_tiles.f \
+    $(foreach run,workload half idle,$(CHECKS)/record/$(run)/ports.txt)
+	@rm -f $(CHECKS)/power_ratio_block.json
+	$(CHECK_PYTHON) checks/power_ratio.py --level block --records $(CHECKS)/record --package $(PACKAGE) \
+	    --models $(CHECKS)/tile/cells.v --bench checks/tile_replay_tb.sv --replay-command '$(CHECK_REPLAY_SINGLE)' \
+	    --jobs $(CHECK_THREADS) --tile-netlist $(TILE_NETLIST) --tile-sdc $(TILE_SDC) --tile-spef $(TILE_SPEF_TT) \
+	    --netlist $(TOP_NETLIST) --top longan --sdc $(TOP_SDC) --spef $(TOP_SPEF_TT) --block-lib $(TILE)/views/longan_tile_TT.lib \
+	    --bench-command '$(subst {files},$(abspath $(CHECKS)/top/bench_rtl_tiles.f),$(CHECK_NETLIST_BENCH))' --cases tests/cases \
+	    --layout-command '$(CHECK_LAYOUT)' --power-script checks/power.tcl $(addprefix --lib ,$(TYPICAL_LIBS)) \
+	    --idle-max-pct $(MAX_IDLE_PCT) --half-max-pct $(MAX_HALF_PCT) \
+	    --work $(CHECKS)/power_block --out $(CHECKS)/power_ratio_block.json
+
 # ALL CHECKS
 own-checks: $(foreach check,$(TILE_CHECKS) $(TOP_CHECKS),$(call own_target,$(check)))
 	@$(CHECK_PYTHON) checks/summary.py $(CHECKS) $(TILE_CHECKS) $(TOP_CHECKS)
@@ -291,8 +314,14 @@ selftest-isolation:
 selftest-power-ratio:
 	$(call expect_failure,power_ratio,$(CHECK_PYTHON) checks/power_ratio.py --reports tests/fixtures/power_idle_busy.json --idle-max-pct $(MAX_IDLE_PCT) --half-max-pct $(MAX_HALF_PCT),power_ratio_tile idle_to_full_pct)
 
+# Every tile meets both limits alone, but the top's own cells keep drawing
+# full power in idle, and the sum must fail
+selftest-power-ratio-block:
+	$(call expect_failure,power_ratio_block,$(CHECK_PYTHON) checks/power_ratio.py --level block --reports tests/fixtures/power_block_top_awake.json --idle-max-pct $(MAX_IDLE_PCT) --half-max-pct $(MAX_HALF_PCT),power_ratio_block idle_to_full_pct)
+
 OWN_SELFTESTS := selftest-scan-shift selftest-clock-gating selftest-threshold-share selftest-reset-x \
-    selftest-utilization selftest-channels selftest-clock selftest-flat-timing selftest-isolation selftest-power-ratio
+    selftest-utilization selftest-channels selftest-clock selftest-flat-timing selftest-isolation selftest-power-ratio \
+    selftest-power-ratio-block
 
 own-checks-selftest: $(OWN_SELFTESTS)
 	@echo "own-checks-selftest: $(words $(OWN_SELFTESTS)) faults caught"

@@ -18,7 +18,7 @@ class TimingError(Exception):
 def session(arguments, mode, corner):
     folder = os.path.join(arguments.work, f"{mode}_{corner}")
     os.makedirs(folder, exist_ok=True)
-    for name in ("slack.txt", "latency.tsv", "parasitics.txt"):
+    for name in ("slack.txt", "latency.tsv", "parasitics.txt", "groups.txt"):
         if os.path.exists(os.path.join(folder, name)):
             os.remove(os.path.join(folder, name))
     sdc = arguments.sdc[mode]
@@ -118,6 +118,8 @@ def flat(arguments):
             slack, arrivals = session(arguments, mode, corner)
             label = f"{mode}_{corner}"
             details[label] = slack
+            with open(os.path.join(arguments.work, label, "groups.txt")) as handle:
+                details[label]["worst_paths"] = [line.split() for line in handle if line.strip()]
             figures.append(unannotated(slack, arguments, f"{label}_"))
             for check in ("setup", "hold"):
                 wns = slack[f"{check}_wns_ps"]

@@ -42,6 +42,50 @@ close $out
 report_checks -path_delay max -group_path_count 3 > $::env(CHECK_OUT_DIR)/setup_paths.txt
 report_checks -path_delay min -group_path_count 3 > $::env(CHECK_OUT_DIR)/hold_paths.txt
 
+# WORST PATH OF EACH GROUP
+# Ports are also grouped by the word before their first underscore (eq_,
+# soft_, reg_), so that each bus can be set beside its budget. Crossings
+# are the paths between the two clocks, which only a bound on their delay
+# times, so they have no hold side.
+proc report_worst {out group from to sides} {
+    foreach side $sides {
+        set ends {}
+        if {[llength $from] && [llength $to]} {
+            set ends [find_timing_paths -from $from -to $to -path_delay $side -sort_by_slack -group_path_count 1]
+        }
+        if {![llength $ends]} {
+            puts $out "$group $side none"
+            continue
+        }
+        set end [lindex $ends 0]
+        puts $out [format "%s %s %.2f %s %s" $group $side [expr {1e12 * [$end slack]}] \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+}
+
+set data_pins [all_registers -data_pins]
+set clock_pins [all_registers -clock_pins]
+set out [open $::env(CHECK_OUT_DIR)/groups.txt w]
+report_worst $out input_to_register [all_inputs -no_clocks] $data_pins {max min}
+report_worst $out register_to_register $clock_pins $data_pins {max min}
+report_worst $out register_to_output $clock_pins [all_outputs] {max min}
+report_worst $out core_to_config [get_clocks -quiet clk] [get_clocks -quiet cfg_clk] max
+report_worst $out config_to_core [get_clocks -quiet cfg_clk] [get_clocks -quiet clk] max
+foreach {direction ports} [list input [all_inputs -no_clocks] output [all_outputs]] {
+    set buses [dict create]
+    foreach port $ports {
+        dict lappend buses [regsub {_.*} [get_full_name $port] {}] $port
+    }
+    foreach bus [lsort [dict keys $buses]] {
+        if {$direction eq "input"} {
+            report_worst $out ${direction}_$bus [dict get $buses $bus] $data_pins {max min}
+        } else {
+            report_worst $out ${direction}_$bus $clock_pins [dict get $buses $bus] {max min}
+        }
+    }
+}
+close $out
+
 # CLOCK ARRIVAL AT EVERY REGISTER
 # Latency and skew are those of the tree itself, so the derates are taken off.
 unset_timing_derate

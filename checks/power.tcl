@@ -20,8 +20,14 @@ if {[info exists ::env(CHECK_BLOCK_SPEF)]} {
 
 # ONE REPORT PER ACTIVITY FILE
 # Every file names every net of the design, so each reading replaces the last.
+# Instances of CHECK_APART are also reported one by one, so that a block
+# read as its Liberty view can be taken off the total.
 foreach {label path} $::env(CHECK_ACTIVITY) {
     read_saif -scope $::env(CHECK_SCOPE) $path
     report_activity_annotation
     report_power -digits 5 -format json > $::env(CHECK_OUT_DIR)/power_$label.json
+    if {[info exists ::env(CHECK_APART)]} {
+        set apart [get_cells -filter "ref_name == $::env(CHECK_APART)" *]
+        report_power -instances $apart -digits 5 -format json > $::env(CHECK_OUT_DIR)/power_${label}_apart.json
+    }
 }
