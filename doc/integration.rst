@@ -3,70 +3,326 @@ Integration notes
 
 Longan-PPT is delivered as a hard macro with its GDS, an abstract LEF, a
 Liberty view for each corner (SS, TT and FF), the netlist, parasitics and
-the SDC of each mode. This note covers what the chip must provide around it.
-The ports, the register map and the behaviour at them are in the interface
-notes.
+the SDC of each mode. These notes cover what the chip must provide around
+it. The ports, the register map and the behaviour at them are in the
+interface notes (Longan-PPT interface).
 
-Placement and pins
-------------------
+Figures marked as present come from the own checks on both levels rebuilt
+from 5d0e4a9. That commit holds the design, constraints and layout scripts
+of 95bce81, the layout of the top's last whole sign-off run.
+Figures marked as sign-off come from the whole runs recorded at 7771663
+(the top at 95bce81, the tile on the tree of a5ef122). Both will
+be replaced by the figures of the final sign-off run.
 
-- The macro is a 2:1 rectangle. Equalizer data enters on the south edge in
-  sixteen 32-bit lanes, lane t under tile column order, so the equalizer's
-  outputs should be placed to the south. Soft symbols leave on the north
-  edge toward the FEC demapper.
-- The register port, both clocks and both resets are on the west edge, and
-  the scan ports on the east edge.
-- Signal pins are on M6 and M7. The macro uses M1 to M7 for signals inside;
-  the chip may route over it on M8 and M9 only where the power mesh leaves
-  room.
+Outline and pins
+----------------
 
-Clocks and timing
------------------
+The die is 622.08 x 311.04 um (193,492 um2), a 2:1 rectangle, frozen at
+RTL freeze. Sixteen tiles of 130.464 x 62.64 um stand in a 4 by 4 array in
+ring order, with the control column along the west edge and a port bank
+along each of the south and north edges (Longan-PPT specification,
+floorplan).
 
-- ``clk`` runs at 935 MHz (1,070 ps). The mean insertion delay from the
-  ``clk`` pin to every core register is 595 ps at the slow corner, to match
-  the demapper's clock. The Liberty views carry the macro's port timing
-  against that arrival.
-- ``cfg_clk`` runs at 250 MHz and is asynchronous to ``clk``. The macro
-  synchronizes every crossing itself.
-- The budgets that the macro was closed against are 480 ps of input delay on
-  ``eq_``, 695 ps of output delay on ``soft_`` and 2.0 ns on the register
-  port, all against the mean clock arrival at the port registers. The
-  soft-symbol bus leaves 375 ps from the north bank's flops to the pins, so
-  the demapper must sample it directly, with no further logic.
-- In scan shift both clocks run at 100 MHz and every port has 3.0 ns.
+Pins sit on the die edge, on M7 along the south and north edges and on M6
+along the west and east edges. The pin map below is read from the routed
+top's DEF of the rebuild from 5d0e4a9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - pins
+     - place along the edge
+   * - south
+     - M7
+     - ``eq_valid``, ``eq_data``
+     - 513
+     - x = 39.2 to 591.6 um, in lanes (table below)
+   * - north
+     - M7
+     - ``soft_valid``, ``soft_data``, ``soft_qjump``
+     - 386
+     - x = 34.7 to 562.2 um, in lanes (table below)
+   * - west
+     - M6
+     - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``reg_*``
+     - 83
+     - ``clk`` at y = 181.3 um, the rest at y = 118.0 to 144.4 um
+   * - east
+     - M6
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 265
+     - y = 4.1 to 302.6 um
+
+``reg_wdata`` bits 29 to 31 are read by no register, so the pin placer
+left them at the ends of the west edge (y = 4.1, 306.8 and 307.0 um).
+
+Each tile's slice of a symbol bus stands straight below or above that
+tile's column. A column holds four tiles, one per row, so its width is
+split in four slices of 32.6 um, the southmost row first. Lane t is
+``eq_data[32t+31:32t]`` and ``soft_data[24t+23:24t]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column (x of its slices, um)
+     - row 0 slice
+     - row 1 slice
+     - row 2 slice
+     - row 3 slice
+   * - 0 (34.1 to 164.6)
+     - lane 0
+     - lane 15
+     - lane 14
+     - lane 13
+   * - 1 (176.5 to 307.0)
+     - lane 1
+     - lane 6
+     - lane 7
+     - lane 12
+   * - 2 (318.9 to 449.4)
+     - lane 2
+     - lane 5
+     - lane 8
+     - lane 11
+   * - 3 (461.4 to 591.8)
+     - lane 3
+     - lane 4
+     - lane 9
+     - lane 10
+
+The equalizer's outputs should therefore be placed to the south in the
+same order, and the demapper's inputs to the north.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - inside a tile
+     - in the top
+     - left to the chip
+   * - M1 to M5
+     - signals, rails, M4 and M5 supply straps
+     - signals, rails, M5 straps
+     - none
+   * - M6, M7
+     - not used
+     - signals, pins, supply straps
+     - none
+   * - M8, M9
+     - not used
+     - supply mesh only, 1.9 um straps every 10.8 um per net
+     - none (the bumps land on M9)
+
+No signal of the macro runs above M7, and M8 and M9 carry only its supply
+mesh and bumps. The chip should route no signal across the macro.
+
+Clocks
+------
+
+``clk`` runs at 935 MHz (1,070 ps) and ``cfg_clk`` at 250 MHz, asynchronous
+to it. The macro synchronizes every crossing itself, and the chip needs
+no timing relation between the two clocks.
+
+The macro is built so that the mean insertion delay from the ``clk`` pin
+to every core register is 595 ps at the slow corner, to match the
+demapper's clock. The Liberty views carry the port timing against that
+arrival. The figures below are at the slow corner, without derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - present
+     - sign-off
+   * - mean insertion delay, every core register
+     - 595 ps
+     - 584.2 ps
+     - 584.2 ps (own clock check on the top of 95bce81)
+   * - skew over every core register
+     - at most 100 ps
+     - 60.8 ps over 75,131 registers
+     - 60.8 ps (as above)
+   * - south bank registers, spread about their mean
+     - at most 25 ps
+     - 9.6 ps about 607.8 ps
+     - 9.6 ps (as above)
+   * - north bank registers, spread about their mean
+     - at most 25 ps
+     - 18.0 ps about 598.1 ps
+     - 18.0 ps (as above)
+   * - tile's own tree, pin to registers
+     - at most 280 ps, skew at most 50 ps
+     - 170.0 ps at the latest register (mean 160.4 ps), skew 22.7 ps
+     - 154.1 ps, skew 20.5 ps (tile whole run, tree of a5ef122)
+
+The present figures come from the own clock checks of the top and the tile.
+
+``cfg_clk`` has a small tree of its own in the control column, with no
+latency target.
+
+Port budgets
+------------
+
+The budgets are counted from the mean clock arrival at the port registers
+of each clock. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every
+output loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input delay
+     - output delay
+     - inside the macro
+   * - ``eq_valid``, ``eq_data``
+     - func
+     - 480 ps
+     -
+     - 558 ps from the pin to the south bank's registers
+   * - ``soft_valid``, ``soft_data``, ``soft_qjump``
+     - func
+     -
+     - 695 ps
+     - 343 ps from the north bank's registers to the pin
+   * - ``reg_*``
+     - func
+     - 2.0 ns
+     - 2.0 ns
+     - the rest of the 4.0 ns ``cfg_clk`` period
+   * - every port
+     - shift
+     - 3.0 ns
+     - 3.0 ns
+     - the rest of the 10 ns shift period
+
+The demapper must sample ``soft_`` directly with no logic before its
+registers, because the 695 ps outside leave only 343 ps inside after the
+32 ps setup uncertainty. ``rst_n``, ``cfg_rst_n``, ``scan_in`` and
+``scan_out`` have no functional budget. They are bounded at 1.0 ns from or
+to their pins, which keeps the wire to their first or last stage short.
+
+Supply
+------
+
+VDD and VSS are pins on M9 (57 straps of VDD and 58 of VSS, 1.9 um wide
+and 306.7 um long). They are fed from bumps of 12 um pads. Each bump stands
+on a crossing of its own net's M8 and M9 straps, and the bumps of each net
+form a 43.2 um lattice, 98 per net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - bump centres x, um
+     - bump centres y, um
+   * - VDD
+     - 20.36 + 43.2 i, i = 0 to 13
+     - 31.16 + 43.2 j, j = 0 to 6
+   * - VSS
+     - 47.36 + 43.2 i, i = 0 to 13
+     - 14.96 + 43.2 j, j = 0 to 6
+
+The two lattices are offset by (27, -16.2) um, so no two pads come closer
+than 22.9 um. The sign-off command feeds each bump at five points along
+10 um of its M9 strap. ``flow/bumps.py`` writes these sites from the strap
+settings of the top.
+
+The static IR drop is limited to 3% per rail. The tile takes 0.6% of it and
+the top's grid 2.4%, because the top's mesh carries the whole block's
+current to the bumps and the two drops add. The chip's drop from its
+supply to the bumps is outside this budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit
+     - sign-off
+   * - tile
+     - 0.6%
+     - 0.45% (tile whole run, tree of a5ef122)
+   * - top, VDD
+     - 2.4%
+     - 1.99% (top whole run at 95bce81)
+   * - top, VSS
+     - 2.4%
+     - 2.01%, 14.1 mV (as above)
+
+The top's IR check failed in that whole run only on two rows of the open
+list that no longer applied. The check alone passed after they were
+removed (tree of a8a2034, layout of 95bce81).
 
 Resets
 ------
 
-- ``rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and synchronized
-  inside. ``rst_n`` must be held low for at least 8 cycles of ``clk``, and
-  ``cfg_rst_n`` for at least 4 cycles of ``cfg_clk``, with both clocks
-  running.
-- Symbols are accepted from the fifth rising edge of ``clk`` after ``rst_n``
-  rises, and register transfers from the third edge of ``cfg_clk`` after
-  ``cfg_rst_n`` rises.
+Both resets are asynchronous at their pins and active low. Each is
+synchronized by a two-flop chain in its own domain, and everything behind
+it is reset synchronously. The chip must keep both clocks running while a
+reset is asserted.
 
-Power
------
+- ``rst_n`` must be held low for at least 8 cycles of ``clk``. If it rises
+  between two edges and the next rising edge is E1, the core registers are
+  still held at E4 and run from E5. The first ``eq_`` transfer accepted is
+  the one presented at E5.
+- ``cfg_rst_n`` must be held low for at least 4 cycles of ``cfg_clk``. If it
+  rises between two edges and the next rising edge is F1, the register port
+  takes its first request at F3.
 
-- VDD and VSS are taken from bumps on the macro's M9 straps. Each bump
-  stands on a crossing of its own net's M8 and M9 straps, which run every
-  10.8 um per net, and the bumps of each net form a 43.2 um lattice, the
-  two lattices offset by (27, -16.2) um (98 bumps a net, 22.9 um apart at
-  the closest). ``flow/bumps.py`` lists them. The macro's static IR drop is
-  budgeted at 2.4% in the top's grid and 0.6% in each tile, 3% in all, so
-  the chip's own drop to the bumps must be counted separately.
+Either reset may be asserted alone. The core reset clears the loop to its
+reset coefficients and the core's copy of the configuration, and holds a
+commit or snapshot in flight until the core has left reset. The
+configuration reset drops a transfer in progress without an acknowledge
+and returns the shadow registers to their defaults, while the core keeps
+running with its configuration. The interface notes (Longan-PPT interface,
+resets) give the full behaviour of each.
 
 Test
 ----
 
-- 132 scan chains: eight in each tile (``scan_in[8t+c]`` to
-  ``scan_out[8t+c]``), three on ``clk`` and one on ``cfg_clk`` in the top.
-  The kit's scan flops have only an inverted output, so a chain returns the
-  shifted pattern inverted when it holds an odd number of flops.
-- ``scan_en`` is 0 in functional operation. Every clock gate opens while it
-  is 1.
+The macro has 132 scan chains:
+
+- eight in each tile, ``scan_in[8t+c]`` to ``scan_out[8t+c]`` for chain c of
+  tile t, each of 557 or 558 flops,
+- three through the top's own flops on ``clk``, on bits 128 to 130, of
+  1,262, 1,263 and 1,262 flops,
+- one through the top's own flops on ``cfg_clk``, on bit 131, of 285 flops.
+
+The lengths are traced through the routed netlists (trace step of the own
+scan shift check, present). All 132 chains shifted clean in that check on
+the top of 95bce81.
+
+In scan shift ``scan_en`` is 1 and both clocks run at 100 MHz. While
+``scan_en`` is 1 every clock gate is open. The flops have no asynchronous
+set or reset, so the chains shift whatever the reset pins do. The kit's
+scan flops have only an inverted output, so a chain returns the shifted
+pattern inverted when it holds an odd number of flops. ``scan_en`` must be
+0 in functional operation, and the functional constraints hold it there.
+
+Not signed off
+--------------
+
+The block is not signed off. These items are open at 7771663:
+
+- The tile's whole run is OPEN on its control-logic mutants alone (12 of 20
+  caught, 14 needed), so the top's check of its levels stays OPEN too.
+- Flat timing of both levels misses setup by 16.8 ps at SS on the
+  ``soft_data`` outputs (own flat timing check on the top of 95bce81, and
+  the same on the rebuild). The top's own run, which times the tiles by
+  their Liberty views, meets them.
+- ``make signoff`` has not run from a clean checkout as one command.
+- The block's own LEF and Liberty views are not built by 5d0e4a9, and the
+  port figures of those views have not been compared with flat timing.
+- The idle and half-rate power ratios are own checks and were run on the
+  rebuild only. The block meets both (Longan-PPT power and timing report,
+  power).
 
 Quadrant handling
 -----------------
