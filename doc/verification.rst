@@ -100,3 +100,100 @@ most 2,500 cycles, and the twelve runs take about 7 s together in Verilator.
 
 The model's own tests (``make model-test``) cover R1, R3, R4, R5, R6, R7 and
 R10 at the model level, and the step study covers R2.
+
+Clock gates
+-----------
+
+The tile's clock gates are checked against the gating rule of the
+specification (clocking) by two checks in tb/, which the bench runs of
+``make -f tb/bench.mk bench`` and of the simulator compile from tb/files.f.
+
+- ``tile_gate_check`` models each tile's valid bits, carried enables and
+  reset register from the tile's own ports, and a part of it is bound into
+  every kit clock gate cell. It finds the gate's stage by the gate's instance
+  name, which the flat netlists keep. At every edge it asserts that the gate
+  passes no clock edge outside reset while its qualifying valid is low, so
+  the group behind it holds its value, and that it passes every edge of
+  reset, so reset loads the group. It covers all 84 gates of each of the
+  sixteen tiles, and fails a tile whose gate count differs.
+- ``tile_reset_check`` reads the RTL's registers by name in every tile. After
+  every reset edge the coefficients must equal the package's reset values
+  (a = 1024, b = 0, cos = 1024, sin = 13), and the carried enables and the
+  neighbours' valid bits must be clear. Outside reset each of these groups
+  must hold its value while its qualifying valid is low.
+
+A failure is an ``$error`` and fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (gate)
+     - asserted to hold outside reset while low
+     - broken enable seen to fail
+   * - input symbol, coefficients, enables (``u_gate_in``)
+     - ``in_valid``, at the gate and at the coefficient and enable values
+     - reset term stuck at 0: gate closed at edge 5 in reset, coefficients unknown after a reset edge; stuck open: gate open at edge 14 with its stage idle, input registers changed with ``in_valid`` low
+   * - carried enables (``g_enable[e]``)
+     - valid of edge e - 1, at the gate and at the values
+     -
+   * - matrix products and y (``u_mix``)
+     - valid of edges 0 and 1
+     -
+   * - carried cos and sin, products and r (``u_rotate``)
+     - valid of edges 0 to 3
+     - ``u_gate_carry_1`` reset term stuck at 0, and ``u_gate_product`` reset term inverted: gate closed at edge 5 in reset
+   * - candidates and distances (``u_search.g_phase[k]``)
+     - valid of edges 4 and 5 and phase k's carried enable
+     -
+   * - own distances (``u_window.g_own[k]``)
+     - own valid bit k at edges 6 and 7
+     - ``u_gate_out`` stuck open: gate open at edge 14 with its stage idle
+   * - neighbours' vectors (``u_window.u_gate_pins``)
+     - valid of edge 7, at the gate and at the valid bits
+     -
+   * - window sums (``u_window.g_sum[k]``)
+     - own valid bit k at edge 8, which contains phase k's eligibility
+     -
+   * - candidate line, winner and soft symbol (``u_decide``)
+     - valid of edges 5 to 12
+     -
+   * - lane line (``u_error.g_line[e]``)
+     - valid and the carried gradient enable of edge e - 1
+     -
+   * - error and gradient registers (``u_error.u_gate_10`` to ``u_gate_14``)
+     - valid and the gradient enable of edge 9, carried down the select chain
+     -
+
+Every gate is also asserted open in every reset cycle. The window sums and
+the error unit's gates are checked against a valid that contains their
+enable (eligibility and a winner found), so a gate there that opens too
+seldom is left to the output checks.
+
+The broken enables were made in copies of the RTL outside the repository,
+five copies with one change each, and each was run in the simulator on
+``idle`` and ``core_reset``. All ten runs exited 1, with lines such as::
+
+   ERROR: tb/tile_gate_check.sv:25: longan_tb.dut.u_tile_0: gate u_window.g_own[0].u_gate_out open at edge 14 with its stage idle
+   ERROR: tb/tile_gate_check.sv:25: longan_tb.dut.u_tile_0: gate u_rotate.u_gate_carry_1 closed at edge 5 in reset
+   ERROR: tb/tile_gate_check.sv:25: longan_tb.dut.u_tile_0: gate u_rotate.u_gate_product closed at edge 5 in reset
+   ERROR: tb/tile_reset_check.sv:30: longan_tb.dut.u_tile_0.u_tile_reset_check: coefficients xxxxxxxxxxxxxxxxxx after a reset edge, expected 40000000000040000d
+   ERROR: tb/tile_reset_check.sv:40: longan_tb.dut.u_tile_0.u_tile_reset_check: input registers changed with in_valid low
+
+The copy with the window gate stuck open also stops Verilator's ``idle``
+run at its first failure::
+
+   [16000] %Error: tile_gate_check.sv:25: Assertion failed in tile_gate_check_pkg.fail: longan_tb.dut.u_tile_0: gate u_window.g_own[0].u_gate_out open at edge 14 with its stage idle
+
+On the RTL all twelve runs pass with both checks in, in the simulator
+(``make -f tools/sim.mk sim``) and in Verilator (``make -f tb/bench.mk
+bench``), and the four-state reset check still passes.
+
+tb/longan_tb.sv does not include these checks. Sign-off's design check
+refuses a bench that binds into the design (it reported both binds of
+``tile_gate_check`` as places where the bench reaches inside the design), so
+sign-off's bench, coverage and mutant runs do not see them. The eight
+surviving control mutants of the tile each change a gate enable, and they are
+still not caught there. Sign-off's function checks (lock, design, bench,
+coverage and mutants) on the working tree over 5d0e4a9, with these checks
+added, caught 28 of 30 mutants over all modules and 12 of 20 in control
+logic, with the same eight control survivors as before.

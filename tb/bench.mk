@@ -3,7 +3,7 @@ BENCH_TESTS     := workload half idle gaps core_reset cfg_reset regs masks satur
 BENCH_PERIOD_NS ?= 1.07
 BENCH_DIR       := build/bench
 BENCH_BIN       := $(BENCH_DIR)/obj/Vlongan_tb
-BENCH_SOURCES   := $(wildcard rtl/*.sv) tb/models/icg_cell.sv tb/longan_tb.sv tb/files.f
+BENCH_SOURCES   := $(wildcard rtl/*.sv) tb/models/icg_cell.sv tb/longan_tb.sv tb/tile_gate_check.sv tb/tile_reset_check.sv tb/files.f
 
 VERILATOR ?= verilator
 
