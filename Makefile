@@ -244,6 +244,34 @@ $(TOP)/final.gds: $(call top_stage,flow/gds.py,$(TOP)/final.def $(TILE)/views/lo
 	    > $(TOP)/logs/gds.log 2>&1 || { tail -5 $(TOP)/logs/gds.log; exit 1; }
 top-gds: $(TOP)/final.gds
 
+# TOP VIEWS
+# The block's abstract and timing models from the routed top, each corner
+# with the tiles' models of that corner alone.
+TOP_VIEWS := $(TOP)/views/longan.lef $(foreach corner,SS TT FF,$(TOP)/views/longan_$(corner).lib)
+TOP_HANDOFF := $(TOP_VIEWS) $(TOP)/views/longan.gds $(TOP)/views/longan.v \
+    $(foreach corner,SS TT FF,$(TOP)/views/longan_$(corner).spef) \
+    $(TOP)/views/longan_func.sdc $(TOP)/views/longan_shift.sdc
+
+$(TOP)/views/longan.lef: $(call top_stage,flow/top_views.tcl,$(TOP)/final.odb)
+	$(call layout,$(TOP),$(TOP_SETTINGS),flow/top_views.tcl,views_lef,VIEW=lef)
+$(TOP)/views/longan_%.lib: $(call top_stage,flow/top_views.tcl,$(TOP)/final.odb $(TOP)/spef/final_%.spef $(TOP_SDC) $(TILE)/views/longan_tile_%.lib)
+	$(call layout,$(TOP),$(TOP_SETTINGS),flow/top_views.tcl,views_$*,BLOCK_LIBS='$(TILE)/views/longan_tile_$*.lib' VIEW=$*)
+$(TOP)/views/longan_%.spef: $(TOP)/spef/final_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(TOP)/views/longan.v: $(TOP)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(TOP)/views/longan.gds: $(TOP)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(TOP)/views/longan_%.sdc: constraints/longan_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+top-views: $(TOP_VIEWS)
+top-handoff: $(TOP_HANDOFF)
+
 # CHECKS
 # The target check must fail on a pin put on the wrong edge, for that reason alone
 check-targets-selftest:
@@ -289,20 +317,21 @@ ci-flow: tile-equivalence-placed tile-check-targets check-targets-selftest ci-ea
 	@echo "ci-flow: placed, proved and checked"
 
 ci-early-tile: $(TILE)/6_detail_place.odb
-	$(SIGNOFF) run signoff/longan_tile.toml --early $(TILE)/6_detail_place.def --out $(CI)/early_tile
+	$(SIGNOFF) run signoff/longan_tile.toml --early $(TILE)/6_detail_place.def --out $(CI)/early_tile -j $(THREADS)
 
 $(CI)/top/synth.v: $(call top_hashes,$(RTL) $(TOP_SDC) tools/synth.tcl)
 	$(call synthesize,longan,$(CI)/top,$(TOP_SDC),$(RTL),$(SLOW_LIBS),,longan_tile,rst_n cfg_rst_n)
 
 ci-early-top: $(CI)/top/synth.v
-	$(SIGNOFF) run signoff/longan.toml --early $< --out $(CI)/early_top -D tile=$(CI)/no_tile
+	$(SIGNOFF) run signoff/longan.toml --early $< --out $(CI)/early_top -D tile=$(CI)/no_tile -j $(THREADS)
 
 .PHONY: FORCE check-targets-selftest ci-flow ci-early-tile ci-early-top tile-equivalence-placed \
     tile-synth tile-floorplan tile-pdn tile-scan-swap tile-global-place tile-scan-stitch tile-place \
     tile-timing tile-views tile-check-targets tile-equivalence \
     tile-cts tile-route tile-eco tile-final tile-gds tile-handoff \
     top-synth top-floorplan top-pdn top-scan-swap top-global-place top-scan-stitch top-place \
-    top-timing top-check-targets top-cts top-global-route top-route top-final top-gds top-spef
+    top-timing top-check-targets top-cts top-global-route top-route top-final top-gds top-spef \
+    top-views top-handoff
 
 # TESTBENCH AND MODEL
 -include tb/bench.mk
@@ -312,22 +341,123 @@ ci-early-top: $(CI)/top/synth.v
 # TEST COMMAND
 # The cases must be current, the model's own tests pass, the design and the
 # bench pass sign-off with coverage and the mutants, and the tile's flow
-# places, proves and checks.
-ci: check-cases check-bumps model-test ci-function ci-flow check-targets-selftest own-checks-selftest
-	@echo "ci: 7 passed, 0 failed"
+# places, proves and checks. The steps run in three lanes side by side, and
+# the steps of a lane one after another, each on its lane's threads. The
+# lanes' threads add up to the 15 cores of the CI machine.
+
+# The mutants set the CI's length. The sign-off command builds their proof
+# model on one core for ten to twelve minutes and judges the survivors one
+# after another, and only the bench runs in between use many cores. Their
+# lane gets all cores but the two that the other lanes need to end well
+# within that time.
+CI_STEPS := $(CI)/steps.txt
+CI_LANES := ci-lane-function ci-lane-tile ci-lane-checks
+
+# A step is a make of its own, serial and with its lane's thread count,
+# which then holds for every tool in it. Its line in CI_STEPS gives the
+# name, threads, start and end in seconds after the CI's start, and status.
+# $(call ci_step,NAME,THREADS,TARGETS)
+define ci_step
+	@start=$$(date +%s); \
+	MAKEFLAGS='$(filter-out -j% --jobserver%,$(MAKEFLAGS))' \
+	    $(MAKE) --no-print-directory THREADS=$(2) CHECK_THREADS=$(2) $(3); status=$$?; \
+	origin=$$(cat $(CI)/start); \
+	echo "$(1) $(2) $$((start - origin)) $$(($$(date +%s) - origin)) $$status" >> $(CI_STEPS); \
+	exit $$status
+endef
+
+ci-lane-function:
+	$(call ci_step,function,13,ci-function)
+
+ci-lane-tile:
+	$(call ci_step,tile_place,1,tile-place)
+	$(call ci_step,tile_proof,1,tile-equivalence-placed)
+	$(call ci_step,target_check,1,tile-check-targets check-targets-selftest)
+	$(call ci_step,early_tile,1,ci-early-tile)
+
+ci-lane-checks:
+	$(call ci_step,cases,1,check-cases)
+	$(call ci_step,bump_map,1,check-bumps)
+	$(call ci_step,model_tests,1,model-test)
+	$(call ci_step,check_selftests,1,own-checks-selftest)
+	$(call ci_step,top_synthesis,1,$(CI)/top/synth.v)
+	$(call ci_step,early_top,1,ci-early-top)
+
+# Every lane runs to its end, so that the summary lists all failures.
+ci:
+	@mkdir -p $(CI) && rm -f $(CI_STEPS) && date +%s > $(CI)/start
+	@$(MAKE) --no-print-directory -k -j $(words $(CI_LANES)) $(CI_LANES); status=$$?; \
+	origin=$$(cat $(CI)/start); total=$$(($$(date +%s) - origin)); \
+	echo; echo "step              threads  start s  end s  wall s  result"; \
+	sort -n -k3 $(CI_STEPS) | while read name threads begin end result; do \
+	    if test $$result -eq 0; then verdict=pass; else verdict=FAIL; fi; \
+	    printf '%-17s %7d %8d %6d %7d  %s\n' $$name $$threads $$begin $$end $$((end - begin)) $$verdict; \
+	done; \
+	printf '%-17s %7s %8d %6d %7d\n' total '' 0 $$total $$total; \
+	passed=$$(grep -c ' 0$$' $(CI_STEPS)); failed=$$(grep -vc ' 0$$' $(CI_STEPS)); \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$status -eq 0 -a $$failed -eq 0
 
 ci-function:
-	$(SIGNOFF) run signoff/longan.toml --only lock,design,bench,coverage,mutants --out $(CI)/function
+	$(SIGNOFF) run signoff/longan.toml --only lock,design,bench,coverage,mutants --out $(CI)/function -j $(THREADS)
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on the tile and
 # then the top, and the own checks. A failure here is the next work.
-signoff: tile-handoff top-gds
-	$(SIGNOFF) run signoff/longan_tile.toml
-	$(SIGNOFF) run signoff/longan.toml
-	$(MAKE) own-checks
+# Each part runs even when one before it fails, so that one run gives
+# every verdict, and the target fails if any part failed.
+signoff: tile-handoff top-gds top-spef
+	status=0; \
+	$(SIGNOFF) run --record signoff/longan_tile.toml || status=1; \
+	$(SIGNOFF) run --record signoff/longan.toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
-.PHONY: ci ci-function signoff
+.PHONY: ci ci-function signoff $(CI_LANES)
+
+# HAND-OFF
+# The views of the block and of its tile, with the register map, as chip
+# integration takes them. The checksums let a copy be compared with its source.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := $(addprefix $(HANDOFF)/longan_tile/,$(notdir $(TILE_HANDOFF))) \
+    $(addprefix $(HANDOFF)/longan/,$(notdir $(TOP_HANDOFF))) $(HANDOFF)/interface.rst $(HANDOFF)/report.rst
+
+$(HANDOFF)/longan_tile/%: $(TILE)/views/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/longan/%: $(TOP)/views/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/interface.rst: doc/interface.rst
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/report.rst: doc/report.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(HANDOFF_FILES)
+	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) > SHA256SUMS
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
+
+# RELEASE
+# The hand-off is built only after a sign-off run that did not fail.
+release:
+	$(MAKE) signoff
+	$(MAKE) handoff
+
+.PHONY: handoff release
+
+# SIZE BY UNIT
+# The top synthesized with its units kept whole, for the plan's size table.
+# The counts differ a little from the flat netlist's, which the layout takes.
+TOP_UNITS := lgn_sync port_in_bank port_out_bank port_win_wrap ctrl_reduce ctrl_matrix ctrl_phase \
+    ctrl_sincos ctrl_broadcast cfg_regs cfg_bridge
+$(TOP)/size/synth.v: private export SYNTH_KEEP = $(TOP_UNITS)
+$(TOP)/size/synth.v: $(call top_hashes,$(RTL) $(TOP_SDC) tools/synth.tcl $(TILE)/views/longan_tile_SS.lib)
+	$(call synthesize,longan,$(TOP)/size,$(TOP_SDC),$(RTL),$(SLOW_LIBS),$(TILE)/views/longan_tile_SS.lib,longan_tile,rst_n cfg_rst_n)
+top-size: $(TOP)/size/synth.v
+	$(PYTHON) tools/size_by_unit.py $(TOP)/size/synth.log
+.PHONY: top-size
 
 # PICTURES
 # Small pictures of the routed levels for the documents, drawn by OpenROAD.

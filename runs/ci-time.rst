@@ -1,0 +1,94 @@
+CI time
+=======
+
+The test command ``make ci`` took 2,371 s at the last landing before this
+change. Its steps ran one after another in the order of the ``ci`` target,
+and each run of the sign-off command took every core of the machine, which
+is its default. No step was timed then, so only the total is known.
+
+What changed
+------------
+
+- The steps run in lanes side by side (``make -j``). The steps of a lane run
+  one after another, each as a make of its own with the lane's thread count
+  passed to every tool in it, and the sign-off runs get ``-j`` from it. The
+  lanes' threads add up to 15.
+- Every step appends its name, threads, start, end and status to
+  ``build/ci/steps.txt``, and ``make ci`` prints them as one table at the end
+  with the total. A failing step shows as ``FAIL`` and the command exits
+  non-zero. We saw this once with the sign-off command, Python and
+  synthesis replaced by ``false``, where every lane stopped at its first step
+  and the summary read ``ci: 0 passed, 3 failed``.
+- No step was dropped. The target check's self-test had been listed twice in
+  the old target, and make ran it once. It is now listed once.
+
+Runs
+----
+
+Both runs were made with ``.ci/run`` and an empty ``HOME``, from clean clones
+of 5d0e4a9 with this change, each with its own ``build/``. Other runs shared
+the machine throughout (load average 8 to 16 on 15 cores), so the times are
+longer than on an idle CI machine, and the two runs did not see the same
+load.
+
+Run 1 had four lanes: sign-off of the design and bench on 8 threads, the
+tile's flow on 4, the top's synthesis and early sign-off on 2, and the
+model and self-tests on 1. The last of the other three lanes ended at
+392 s, and the mutants took the rest. Run 2, which is the arrangement now in
+the Makefile, gives the first lane 13 threads and the other two lanes one
+each.
+
+=================  ==============  =============  ==============  =============
+step               run 1 threads   run 1 wall, s  run 2 threads   run 2 wall, s
+=================  ==============  =============  ==============  =============
+function           8               2,423          13              2,157
+tile_place         4               92             1               169
+tile_proof         4               93             1               196
+target_check       4               3              1               5
+early_tile         4               204            1               517
+top_synthesis      2               12             1               18
+early_top          2               267            1               305
+cases              1               19             1               24
+bump_map           1               0              1               1
+model_tests        1               173            1               206
+check_selftests    1               49             1               70
+total                              2,423                          2,157
+=================  ==============  =============  ==============  =============
+
+The tile lane of run 2 ended at 887 s and the other lane at 624 s. The total
+is the function step alone in both runs.
+
+Why the mutants set the length
+------------------------------
+
+The sign-off command reported, in run 2:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 132 s
+   PASS  coverage     3 of 3 items passed, 180 s
+   PASS  mutants      2 of 2 items passed, 2151 s
+
+The logs under ``build/ci/function/mutants`` show three phases. The proof
+model of the whole block is built first, on one core, in 716 s (637 s in run
+1) and with an 11 GB peak. The bench runs and proofs of the drawn mutants
+then take about four minutes on many cores. The last sixteen minutes go to
+the six survivors and the mutants that replace them, whose proofs and runs
+follow one another on one or two cores:
+
+.. code-block:: text
+
+   note: survivor 101 (control): rtl/tile_decide.sv:60: '~rst_n' stuck at 0 in 'valid[e-1] | ~rst_n', ...
+   note: survivor 116 (control): rtl/ctrl_broadcast.sv:51: u_broadcast.reset_n_q inverted in '~reset_n_q', ...
+
+More threads shorten only the middle phase, so the lane split cannot bring
+CI much under 35 minutes. Everything else now runs within the mutants' time.
+
+Open
+----
+
+- The aim of about 20 minutes is not met. Run 2 measured 2,157 s against
+  2,371 s before. Tests that catch the survivors would shorten the last
+  phase, and nothing in the Makefile can shorten the first.
+- Neither run was made on an idle machine, and the old arrangement was not
+  timed again under the same load.
