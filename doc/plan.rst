@@ -484,6 +484,61 @@ combined linewidth of 100 kHz and a residual offset of 30 MHz. The model's
 study of winner histograms, edge hits and cycle slips is in the run record
 for the step.
 
+Size
+----
+
+The planned sizes were estimates, about 26,000 cells a tile and 14,000 of
+the top's own. Synthesis gives 26,187 for the tile and 18,083 for the top's
+own cells, both within the specification's ceilings. The top's figure is
+corrected to 18,100. The table gives its units from a synthesis with each
+unit kept whole (``make top-size``, 18,441 cells, 2% more than the flat
+netlist that the layout takes, because no logic is shared across the unit
+borders there).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - cells
+   * - gradient reduction
+     - ``ctrl_reduce``
+     - 5,609
+   * - matrix update
+     - ``ctrl_matrix``
+     - 3,671
+   * - window wrap
+     - ``port_win_wrap``
+     - 2,893
+   * - port banks, north and south
+     - ``port_out_bank``, ``port_in_bank``
+     - 2,254 and 1,046
+   * - configuration registers
+     - ``cfg_regs``
+     - 853
+   * - phase loop
+     - ``ctrl_phase``
+     - 758
+   * - crossing and synchronizers
+     - ``cfg_bridge``, ``lgn_sync``
+     - 637 and 28
+   * - sine table
+     - ``ctrl_sincos``
+     - 458
+   * - coefficient broadcast
+     - ``ctrl_broadcast``
+     - 225
+   * - reset distribution
+     - ``longan``
+     - 9
+
+The reduction and the matrix update take half of the top. The reduction
+registers the sixteen lanes' gradients (G_a and G_b complex, G_p real) and
+sums the valid ones exactly in 20 bits, and the matrix update holds the
+one-cycle accumulate with its two-stage normalization pipeline. The window
+wrap holds the wrapped distance vectors of tiles 0, 1, 14 and 15 with their
+shift by the phase that moved.
+
 Floorplan
 ---------
 
@@ -560,6 +615,97 @@ between the levels:
   own groups, 100 ps flat, and each port bank within 25 ps of its own mean.
 
 ``cfg_clk`` has a small tree of its own in the control column.
+
+Each pipeline register group of a tile sits behind its own clock gate. The
+gate's enable is the stage's qualifying valid, ORed with the tile's
+registered reset. Outside reset a group must hold its value in every cycle in
+which that valid is low, because the idle power target rests on it. During
+reset every gate is open, so reset loads every group (design review R6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gated groups
+     - qualifying valid
+   * - ``longan_tile``
+     - input symbol, coefficients, enables (edge 0)
+     - ``in_valid``
+   * - ``longan_tile``
+     - carried enables, edges 1 to 9
+     - valid of the edge before
+   * - ``tile_mix``, ``tile_rotate``
+     - products, y, carried cos and sin, r (edges 1 to 4)
+     - valid of the edge before
+   * - ``tile_search``
+     - candidate and distance of phase k (edges 5 and 6)
+     - valid and the carried enable of phase k
+   * - ``tile_window``
+     - own distance of phase k (edges 7 and 8)
+     - valid bit k of the own vector
+   * - ``tile_window``
+     - neighbours' vectors (edge 8)
+     - valid of edge 7
+   * - ``tile_window``
+     - window sum of phase k (edge 9)
+     - phase k eligible
+   * - ``tile_decide``
+     - candidate line, winner, soft symbol (edges 6 to 13)
+     - valid of the edge before
+   * - ``tile_error``
+     - lane line, edges 1 to 9
+     - valid and the carried gradient enable
+   * - ``tile_error``
+     - error and gradient registers, edges 10 to 14
+     - the select chain (valid, gradient enable and a winner found)
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay is the mean late clock arrival at the core registers,
+at the slow corner and without the derates, over both levels flat. Its
+tolerance is +-10 ps. The chip balances the demapper's clock and the
+equalizer's to 595 ps, so an error in our mean moves every ``soft_`` launch
+and every ``eq_`` capture against the neighbouring block's edge by the same
+amount. The port budgets (695 ps and 480 ps) leave nothing outside the
+block for such an offset, so it must stay within what the chip's clock
+uncertainty already covers, and we take the smaller of the two uncertainty
+figures, the 10 ps of hold, as that share.
+
+The top cannot see the tiles' registers, so it balances against each
+tile's pin arrival plus the tile's latency in place. That latency is
+measured on the routed tile with the top's leaf buffer (BUFx12f) driving
+``clk``. It is about 12 ps shorter than with the SDC's port driver (142 ps
+against 155 ps late, slow corner), because the leaf buffer gives the tile's
+root a sharper edge. The top's tree is padded on placement estimates, and
+the last stage trims it on the extracted wires: the pads in front of the
+branches change threshold flavour, which keeps their footprint and their
+routing, until the tiles' registers reach 595 ps and the top's own
+registers meet them.
+
+North bank window
+~~~~~~~~~~~~~~~~~
+
+The soft symbols leave a register in the north bank and reach the pin
+through an inverter and a port buffer. Port budgets count from a reference
+register at the mean arrival, so with the bank register at arrival A and
+the reference at R (both without derates), the 5% derates, the uncertainties
+and the 695 ps budget bound the bank's clock-to-pin delay D (as timed, with
+its own derate):
+
+- setup at SS: 1.05 A + D <= 0.95 R + 1,070 - 695 - 32, so with A = R =
+  595 ps, D <= 343 - 0.05 (A + R) = 283 ps,
+- hold at FF: 0.95 A + D >= 1.05 R + 10, so with A = R, D >= 10 + 0.05 (A +
+  R) = 50 ps at R = 395 ps.
+
+Common path credit (the trunk up to ``clk_root``, about 10 ps at SS) is left
+out, so both bounds hold a little margin. A bank that arrives o ps after the
+reference loses 1.05 o of the setup window and gains it on hold. In the
+flat block the reference is a tile register, which at FF arrives about
+20 ps after the top's own mean, because the tile's tree shrinks less from
+SS to FF than the top's. The flow therefore repairs port hold against the
+later of the two references, and only there, and keeps the inverter and the
+port buffer inside the bank's region next to the pin.
 
 Timing budgets
 --------------

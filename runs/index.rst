@@ -246,3 +246,36 @@ from a run of the present history.
      -
      - 75,131 registers
      - flat-ports
+   * - latency in place, trim, port cells, first trial
+     - (a7c1b79)
+     - top and tiles
+     - own flat check
+     - +21.2
+     - 0
+     - -8.4
+     - 0
+     - router 0
+     - 75,131 registers, mean insertion 604.8 ps
+     - flat-ports
+   * - latency in place, trim, port cells
+     - a7c1b79
+     - top and tiles
+     - own flat check
+     - +21.2
+     - 0
+     - +7.2
+     - 0
+     - router 0
+     - 75,131 registers, mean insertion 593.2 ps, skew 40.0 ps
+     - flat-ports
+   * - timing and electrical sign-off checks of that build
+     - a7c1b79
+     - top
+     - sign-off, slack and electrical only
+     - +4.4
+     - 0
+     - +3.0
+     - 0
+     - router 0
+     - 18,083 own cells synthesized
+     - flat-ports
