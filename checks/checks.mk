@@ -251,6 +251,15 @@ check-power-ratio-block: $(CHECKS)/tile/cells.v $(CHECKS)/top/cells.v $(CHECKS)/
 	    --idle-max-pct $(MAX_IDLE_PCT) --half-max-pct $(MAX_HALF_PCT) \
 	    --work $(CHECKS)/power_block --out $(CHECKS)/power_ratio_block.json
 
+# BLOCK VIEW AT ITS PORTS
+# Setup and hold times and clock-to-output of the block's Liberty views, for
+# the report beside flat timing. Figures only, no verdict.
+view-ports: $(foreach corner,SS FF,$(CHECKS)/view_ports_$(corner).txt)
+	@cat $^
+$(CHECKS)/view_ports_%.txt: checks/view_ports.tcl CHECK_ALWAYS
+	$(call refresh,$(TOP)/views/longan_$*.lib $(TOP_NETLIST),VIEW_NETLIST=$(TOP_NETLIST) VIEW_LIB=$(TOP)/views/longan_$*.lib VIEW_OUT=$@ $(CHECK_LAYOUT) checks/view_ports.tcl > $(CHECKS)/view_ports_$*.log 2>&1)
+.PHONY: view-ports
+
 # ALL CHECKS
 own-checks: $(foreach check,$(TILE_CHECKS) $(TOP_CHECKS),$(call own_target,$(check)))
 	@$(CHECK_PYTHON) checks/summary.py $(CHECKS) $(TILE_CHECKS) $(TOP_CHECKS)

@@ -42,6 +42,21 @@ close $out
 report_checks -path_delay max -group_path_count 3 > $::env(CHECK_OUT_DIR)/setup_paths.txt
 report_checks -path_delay min -group_path_count 3 > $::env(CHECK_OUT_DIR)/hold_paths.txt
 
+# WORST PATH AT EACH PORT BUS
+# Full paths, for setting the block's Liberty view beside flat timing
+set out [open $::env(CHECK_OUT_DIR)/port_paths.txt w]
+close $out
+foreach {direction pattern} {from eq_* to soft_* from reg_* to reg_*} {
+    set ports {}
+    foreach port [expr {$direction eq "from" ? [all_inputs -no_clocks] : [all_outputs]}] {
+        if {[string match $pattern [get_full_name $port]]} { lappend ports $port }
+    }
+    if {![llength $ports]} continue
+    foreach side {max min} {
+        report_checks -path_delay $side -$direction $ports -digits 2 >> $::env(CHECK_OUT_DIR)/port_paths.txt
+    }
+}
+
 # WORST PATH OF EACH GROUP
 # Ports are also grouped by the word before their first underscore (eq_,
 # soft_, reg_), so that each bus can be set beside its budget. Crossings
