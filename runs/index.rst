@@ -279,3 +279,25 @@ from a run of the present history.
      - router 0
      - 18,083 own cells synthesized
      - flat-ports
+   * - CI in lanes of 8, 4, 2 and 1 threads
+     - (70845db)
+     - both
+     - CI, every step passed
+     -
+     -
+     -
+     -
+     -
+     - 2,423 s wall
+     - ci-time
+   * - CI in lanes of 13, 1 and 1 threads
+     - (70845db)
+     - both
+     - CI, every step passed
+     -
+     -
+     -
+     -
+     -
+     - 2,157 s wall, against 2,371 s before
+     - ci-time

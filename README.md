@@ -98,8 +98,11 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the
 
 | command | does |
 |---|---|
-| `make ci` | the test command (about 36 minutes at 8 threads; passed from a clean clone at 95bce81): cases current, the bump map current, model tests, sign-off of the design and bench with coverage and mutants, the tile's flow through placement with an equivalence proof of its placed netlist, early sign-off of both levels, the floorplan and scan target check, and the own checks' self-tests |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on the tile and then the top, and the own checks (not yet run end to end as one command; the layouts above were built by its make targets from an empty build folder) |
-| `make tile-handoff`, `make top-gds` | one level's layout and views |
+| `make ci` | the test command: cases current, the bump map current, model tests, sign-off of the design and bench with coverage and mutants, the tile's flow through placement with an equivalence proof of its placed netlist, early sign-off of both levels, the floorplan and scan target check, and the own checks' self-tests, in three lanes side by side with each step's time printed at the end (2,157 s in `runs/ci-time.rst`) |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on the tile and then the top with `--record`, and the own checks |
+| `make handoff` | the views of the tile and the block (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode), the register map and the report, into `build/handoff/` |
+| `make release` | `make signoff`, then `make handoff` |
+| `make tile-handoff`, `make top-gds`, `make top-views` | one level's layout and views |
 | `make own-checks`, `make own-checks-report` | the own checks and their table |
+| `make top-size` | the top's cells by unit, from a synthesis with its units kept whole |
 | `make -f tb/bench.mk bench` | the twelve bench runs in Verilator |
