@@ -254,10 +254,14 @@ check-power-ratio-block: $(CHECKS)/tile/cells.v $(CHECKS)/top/cells.v $(CHECKS)/
 # BLOCK VIEW AT ITS PORTS
 # Setup and hold times and clock-to-output of the block's Liberty views, for
 # the report beside flat timing. Figures only, no verdict.
-view-ports: $(foreach corner,SS FF,$(CHECKS)/view_ports_$(corner).txt)
-	@cat $^
+# The second set has the SDC's BUFx4 driver on every input, clocks too, as
+# the flat check times them.
+view-ports: $(foreach corner,SS FF,$(CHECKS)/view_ports_$(corner).txt $(CHECKS)/view_ports_driven_$(corner).txt)
+	@for file in $^; do echo "$$file"; cat $$file; done
 $(CHECKS)/view_ports_%.txt: checks/view_ports.tcl CHECK_ALWAYS
 	$(call refresh,$(TOP)/views/longan_$*.lib $(TOP_NETLIST),VIEW_NETLIST=$(TOP_NETLIST) VIEW_LIB=$(TOP)/views/longan_$*.lib VIEW_OUT=$@ $(CHECK_LAYOUT) checks/view_ports.tcl > $(CHECKS)/view_ports_$*.log 2>&1)
+$(CHECKS)/view_ports_driven_%.txt: checks/view_ports.tcl CHECK_ALWAYS
+	$(call refresh,$(TOP)/views/longan_$*.lib $(TOP_NETLIST),VIEW_NETLIST=$(TOP_NETLIST) VIEW_LIB=$(TOP)/views/longan_$*.lib VIEW_DRIVER_LIB='$(filter %INVBUF_RVT_$*_nldm_220122.lib.gz,$(call kit_libs,$*))' VIEW_OUT=$@ $(CHECK_LAYOUT) checks/view_ports.tcl > $(CHECKS)/view_ports_driven_$*.log 2>&1)
 .PHONY: view-ports
 
 # ALL CHECKS

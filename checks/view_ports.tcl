@@ -21,6 +21,8 @@ puts $out "  longan u_block ([join [lmap name $names { format ".%s(%s)" $name $n
 puts $out "endmodule"
 close $out
 
+# The SDC's port driver, when asked for, so that flat timing can be matched
+if {[info exists ::env(VIEW_DRIVER_LIB)]} { read_liberty $::env(VIEW_DRIVER_LIB) }
 read_liberty $::env(VIEW_LIB)
 read_verilog $wrapper
 link_design view_wrap
@@ -34,6 +36,7 @@ create_clock -name cfg_clk -period 4000 [get_ports cfg_clk]
 set_clock_groups -asynchronous -group clk -group cfg_clk
 set_propagated_clock [all_clocks]
 set_input_transition 20 [all_inputs]
+if {[info exists ::env(VIEW_DRIVER_LIB)]} { set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs] }
 set_load 5 [all_outputs]
 set_input_delay 0 -clock clk [get_ports {eq_valid eq_data*}]
 set_output_delay 0 -clock clk [get_ports {soft_valid soft_data* soft_qjump}]
