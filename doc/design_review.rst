@@ -51,8 +51,8 @@ with the reason.
      - high
      - Clock gates enabled by valid alone keep reset from the loop state when ``eq_valid`` is low, and a random start with \|a\|^2 + \|b\|^2 >= 5 never recovers.
      - Reset loads the loop and coefficient registers at both levels with every gate open, held at least 8 cycles; the clipped correction of R1.
-     - Four-state simulation with ``eq_valid`` low through reset; model random-start test; bench ``core_reset`` at both parities.
-     - closed: own four-state check reads no unknown control output or loop state after reset (RTL of f13a865); model random-start test and bench core_reset pass
+     - Four-state simulation with ``eq_valid`` low through reset; model random-start test; bench ``core_reset`` at both parities; the tile clock-gate checks in tb/ (every gate open in every reset cycle, reset values loaded).
+     - closed: own four-state check reads no unknown control output or loop state after reset (RTL of f13a865); model random-start test and bench core_reset pass; the clock-gate checks pass in all twelve runs and fail on a reset term stuck at 0 or inverted (005a4c5)
    * - R7
      - high
      - After a mask change, lanes and test phases were used before their first fresh values arrived.
@@ -100,7 +100,7 @@ with the reason.
      - The 595 ps insertion delay was not split, and a stock tile tree can reach 480 ps.
      - Tile tree at most 280 ps, skew 50 ps in the tile and 50 ps in the top, banks within 25 ps of their mean.
      - Tile clock latency after its tree; flat timing of the top.
-     - closed: tile 154.1 ps with 20.5 ps skew (tile sign-off on the tree of a5ef122); flat 584.2 ps mean and 60.8 ps skew over 75,131 registers, banks within 18.0 ps of their means (own clock check on the top of 95bce81)
+     - closed: tile 154.1 ps with 20.5 ps skew (tile sign-off on the tree of a5ef122); flat 593.2 ps mean (595 within 10) and 40.0 ps skew over 75,131 registers, banks within 11.9 and 17.7 ps of their means (own clock check on the layouts of a7c1b79, after the top's tree was balanced to the tiles' latency in place and trimmed on extracted wires)
    * - R15
      - medium
      - A 1% / 2% IR split does not hold with one feed point per bump.

@@ -7,12 +7,9 @@ the SDC of each mode. These notes cover what the chip must provide around
 it. The ports, the register map and the behaviour at them are in the
 interface notes (Longan-PPT interface).
 
-Figures marked as present come from the own checks on both levels rebuilt
-from 5d0e4a9. That commit holds the design, constraints and layout scripts
-of 95bce81, the layout of the top's last whole sign-off run.
-Figures marked as sign-off come from the whole runs recorded at 7771663
-(the top at 95bce81, the tile on the tree of a5ef122). Both will
-be replaced by the figures of the final sign-off run.
+Every figure comes from the release run, one ``make signoff`` from a clean
+checkout of 01965c4 (sign-off of the tile and the top, and the own checks),
+unless it names another run.
 
 Outline and pins
 ----------------
@@ -25,7 +22,8 @@ floorplan).
 
 Pins sit on the die edge, on M7 along the south and north edges and on M6
 along the west and east edges. The pin map below is read from the routed
-top's DEF of the rebuild from 5d0e4a9.
+top's DEF of 5d0e4a9, whose floorplan and pin scripts the release run
+kept.
 
 .. list-table::
    :header-rows: 1
@@ -139,30 +137,28 @@ arrival. The figures below are at the slow corner, without derates.
 
    * - figure
      - target
-     - present
-     - sign-off
+     - measured
    * - mean insertion delay, every core register
-     - 595 ps
-     - 584.2 ps
-     - 584.2 ps (own clock check on the top of 95bce81)
+     - 595 ps within 10 ps
+     - 593.2 ps (own clock check)
    * - skew over every core register
      - at most 100 ps
-     - 60.8 ps over 75,131 registers
-     - 60.8 ps (as above)
+     - 40.0 ps over 75,131 registers
    * - south bank registers, spread about their mean
      - at most 25 ps
-     - 9.6 ps about 607.8 ps
-     - 9.6 ps (as above)
+     - 11.9 ps about 600.9 ps
    * - north bank registers, spread about their mean
      - at most 25 ps
-     - 18.0 ps about 598.1 ps
-     - 18.0 ps (as above)
+     - 17.7 ps about 591.4 ps
    * - tile's own tree, pin to registers
      - at most 280 ps, skew at most 50 ps
-     - 170.0 ps at the latest register (mean 160.4 ps), skew 22.7 ps
-     - 154.1 ps, skew 20.5 ps (tile whole run, tree of a5ef122)
+     - 154.1 ps, skew 20.5 ps (tile sign-off); 170.0 ps at the latest register (own tile clock check)
 
-The present figures come from the own clock checks of the top and the tile.
+At the fast corner the flat mean is 396.4 ps with 44.5 ps of skew. The
+tolerance of 10 ps is the share of the chip's clock uncertainty that an
+error of our mean may take (Longan-PPT specification, insertion delay). The
+mean is measured with the SDC's BUFx4 driver on ``clk``. A sharper edge
+from the chip's tree arrives up to about 8 ps earlier.
 
 ``cfg_clk`` has a small tree of its own in the control column, with no
 latency target.
@@ -248,17 +244,13 @@ supply to the bumps is outside this budget.
      - sign-off
    * - tile
      - 0.6%
-     - 0.45% (tile whole run, tree of a5ef122)
+     - 0.45%, 3.1 mV
    * - top, VDD
      - 2.4%
-     - 1.99% (top whole run at 95bce81)
+     - 1.99%, 13.9 mV
    * - top, VSS
      - 2.4%
-     - 2.01%, 14.1 mV (as above)
-
-The top's IR check failed in that whole run only on two rows of the open
-list that no longer applied. The check alone passed after they were
-removed (tree of a8a2034, layout of 95bce81).
+     - 2.01%, 14.0 mV
 
 Resets
 ------
@@ -295,9 +287,8 @@ The macro has 132 scan chains:
   1,262, 1,263 and 1,262 flops,
 - one through the top's own flops on ``cfg_clk``, on bit 131, of 285 flops.
 
-The lengths are traced through the routed netlists (trace step of the own
-scan shift check, present). All 132 chains shifted clean in that check on
-the top of 95bce81.
+The lengths are traced through the routed netlists, and all 132 chains
+shifted clean in simulation (own scan shift check).
 
 In scan shift ``scan_en`` is 1 and both clocks run at 100 MHz. While
 ``scan_en`` is 1 every clock gate is open. The flops have no asynchronous
@@ -309,20 +300,13 @@ pattern inverted when it holds an odd number of flops. ``scan_en`` must be
 Not signed off
 --------------
 
-The block is not signed off. These items are open at 7771663:
+The block is not signed off. One item is open after the release run:
 
-- The tile's whole run is OPEN on its control-logic mutants alone (12 of 20
-  caught, 14 needed), so the top's check of its levels stays OPEN too.
-- Flat timing of both levels misses setup by 16.8 ps at SS on the
-  ``soft_data`` outputs (own flat timing check on the top of 95bce81, and
-  the same on the rebuild). The top's own run, which times the tiles by
-  their Liberty views, meets them.
-- ``make signoff`` has not run from a clean checkout as one command.
-- The block's own LEF and Liberty views are not built by 5d0e4a9, and the
-  port figures of those views have not been compared with flat timing.
-- The idle and half-rate power ratios are own checks and were run on the
-  rebuild only. The block meets both (Longan-PPT power and timing report,
-  power).
+- The tile's run is OPEN on its control-logic mutants alone (12 of 20
+  caught, 14 needed), so the top's check of its levels is OPEN too. Every
+  other check of both levels passes, and so do the own checks, flat timing
+  of both levels included. The eight surviving mutants each change a clock
+  gate's enable, which no port can show (``signoff/pending``).
 
 Quadrant handling
 -----------------

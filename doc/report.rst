@@ -7,23 +7,22 @@ timing, power and implementation figures for the hand-off. The block is not
 signed off, so every table will be filled again from the final sign-off
 run.
 
-Each figure names one of these runs:
+Each figure names one of these runs. All were made on one build of both
+levels from a clean checkout of 01965c4.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - what was run
-     - layout
    * - tile sign-off
-     - whole run of the sign-off command on the tile, as recorded at 7771663
-     - tree of a5ef122
+     - the sign-off command on the tile, inside ``make signoff`` (release run)
    * - top sign-off
-     - whole run of the sign-off command on the top, tiles by their Liberty views, as above
-     - 95bce81
+     - the sign-off command on the top, tiles by their Liberty views, inside ``make signoff``
    * - own checks
-     - the project's own checks as in this commit, run one by one with their make targets
-     - rebuild of both levels from 5d0e4a9, which holds the design, constraints and layout scripts of 95bce81
+     - the project's own checks inside ``make signoff``, and again with the scripts of 95090d6, which also write full port paths and time the block's Liberty views
+   * - hand-off
+     - ``make handoff`` on the same build, after ``make signoff``
 
 Timing
 ------
@@ -31,37 +30,52 @@ Timing
 Per level
 ~~~~~~~~~
 
-The whole runs keep one worst figure over both modes. Setup is at SS and
-hold at FF, with 5% OCV.
+Setup is at SS and hold at FF, with 5% OCV, in both modes. TNS is zero in
+every case.
 
 .. list-table::
    :header-rows: 1
 
    * - level
+     - mode
      - setup WNS
-     - setup TNS
      - hold WNS
+     - worst path
      - run
    * - tile
+     - func
      - +11.1 ps
-     - 0
      - +10.1 ps
+     - setup inside the error unit
+     - tile sign-off
+   * - tile
+     - shift
+     - +6,743.1 ps
+     - +10.1 ps
+     -
      - tile sign-off
    * - top, tiles by their views
-     - +37.1 ps
-     - 0
-     - +8.4 ps
+     - func
+     - +4.4 ps
+     - +5.7 ps
+     - setup ``u_broadcast.coef[32]`` to ``u_tile_10``, hold ``eq_data[318]`` to the south bank
+     - top sign-off
+   * - top, tiles by their views
+     - shift
+     - +689.6 ps
+     - +3.0 ps
+     - setup on the crossing from ``cfg_clk``, hold ``scan_in[87]`` to ``u_tile_10``
      - top sign-off
 
-The split by mode and the worst path of each group at each level were not
-kept from those runs. They will be taken from the final run.
+At the top the ``soft_`` outputs meet with +92.8 ps of setup at SS and
++67.8 ps of hold at FF (top sign-off).
 
 Flat
 ~~~~
 
 Both levels' routed netlists are timed together, each tile with its own
-parasitics under its instance path (own flat timing check, own checks run).
-166 drivers have no parasitics, within the check's allowance of 400.
+parasitics under its instance path (own flat timing check). 166 drivers have
+no parasitics, within the check's allowance of 400.
 
 .. list-table::
    :header-rows: 1
@@ -69,36 +83,26 @@ parasitics under its instance path (own flat timing check, own checks run).
    * - mode
      - corner
      - setup WNS
-     - setup TNS
      - hold WNS
-     - hold TNS
    * - func
      - SS
-     - -16.8 ps
-     - -78.1 ps
-     - +25.3 ps
-     - 0
+     - +21.2 ps
+     - +22.1 ps
    * - func
      - FF
-     - +166.8 ps
-     - 0
-     - +8.6 ps
-     - 0
+     - +196.7 ps
+     - +7.2 ps
    * - shift
      - SS
-     - +678.1 ps
-     - 0
-     - +25.3 ps
-     - 0
+     - +682.1 ps
+     - +22.1 ps
    * - shift
      - FF
-     - +854.4 ps
-     - 0
-     - +8.6 ps
-     - 0
+     - +857.6 ps
+     - +7.2 ps
 
-Worst path of each group in functional mode, flat (own checks run). A
-crossing is bounded at 1.0 ns and has no hold check.
+Worst path of each group in functional mode, flat. A crossing is bounded at
+1.0 ns and has no hold check.
 
 .. list-table::
    :header-rows: 1
@@ -108,42 +112,53 @@ crossing is bounded at 1.0 ns and has no hold check.
      - path
      - hold at FF
      - path
-   * - input to register
-     - +39.5 ps
-     - ``scan_in[7]`` to a tile 0 chain (1.0 ns bound)
-     - +13.4 ps
-     - ``eq_data[457]`` to ``u_in_bank.g_lane[14]``
    * - input to register, ``eq_``
-     - +66.7 ps
-     - ``eq_data[260]`` to ``u_in_bank.g_lane[8]``
-     - +13.4 ps
-     - as above
+     - +73.9 ps
+     - ``eq_data[277]`` to ``u_in_bank.g_lane[8]``
+     - +19.4 ps
+     - ``eq_data[317]`` to ``u_in_bank.g_lane[9]``
+   * - input to register, ``reg_``
+     - +1,140.2 ps
+     - ``reg_addr[11]`` to ``u_regs.reg_rdata``
+     - +11.5 ps
+     - ``reg_wdata[8]`` to ``u_regs.lane_mask``
    * - register to register
      - +21.2 ps
-     - inside ``u_tile_0``, ``u_error.cos_10`` to ``w_im_11``
-     - +8.6 ps
-     - ``u_out_bank`` scan path between lanes 4 and 9
-   * - register to output
-     - -16.8 ps
-     - ``u_out_bank.g_lane[14]`` to ``soft_data[344]``
-     - +11.5 ps
-     - ``u_out_bank.g_lane[1]`` to ``soft_data[31]``
+     - inside ``u_tile_4``, ``u_error.cos_10`` to ``w_im_11``
+     - +9.7 ps
+     - ``u_out_bank`` scan path inside lane 12
+   * - register to output, ``soft_``
+     - +24.5 ps
+     - ``u_out_bank.g_lane[13]`` to ``soft_data[326]``
+     - +7.2 ps
+     - ``u_out_bank.g_lane[7]`` to ``soft_data[189]``
+   * - register to output, ``reg_``
+     - +1,606.5 ps
+     - ``u_regs.reg_rdata[12]``
+     - +61.1 ps
+     - ``u_regs.reg_rdata[24]``
    * - crossing, ``clk`` to ``cfg_clk``
-     - +773.7 ps
+     - +772.0 ps
      - ``u_bridge.snap_coef`` to ``u_regs.snap_coef``
      -
      -
    * - crossing, ``cfg_clk`` to ``clk``
-     - +678.1 ps
+     - +682.2 ps
      - ``u_regs.a_init_im`` to ``u_bridge.a_init_im``
      -
      -
 
-In shift every group has at least 678 ps of setup slack at SS, the least
-on the crossing from ``cfg_clk`` to ``clk``, and the hold WNS is the same
-8.6 ps as in functional mode.
-The soft-symbol miss and its cause are in the run record on the flat timing
-of the soft-symbol ports.
+The top's own run reads +4.4 ps on the broadcast into tile 10 where the flat
+check reads more than +21.2 ps, because the tile's view lumps the path from
+its pin to the register into one setup arc at the view's own input slews.
+The ``soft_`` outputs read +92.8 ps at the top and +24.5 ps flat. Both
+count the budget from the register nearest the mean clock arrival, but the
+top sees only its own registers and picks one in the south bank
+(``u_in_bank.g_lane[12].lane_data[7]``), while the flat check picks a tile
+register. The south bank clocks later than the tiles' mean, and it shares
+the top's own clock branch with the north bank, so the top's check also
+gets more common path credit. The flat figure is the one that integration
+sees (Longan-PPT specification, north bank window).
 
 Power
 -----
@@ -307,42 +322,71 @@ check). The tile sign-off reads 154.1 ps and 20.5 ps for the tile's tree.
 Block Liberty view and flat timing at the ports
 -----------------------------------------------
 
-The block's Liberty views (SS, TT, FF) are not built at 5d0e4a9. Their port
-slack will be set beside the flat check's from the final run.
+The block's Liberty views (hand-off) are timed alone under a wrapper, with
+ideal 20 ps edges at the pins and 5 fF loads (``make view-ports``, own checks
+with the scripts of the report's commit). The flat figures are taken from
+the worst port path of the flat check at the same corner, measured from the
+edge at the clock pin: for an input, the delay from the pin to the register
+plus its setup or hold time against the register's clock, and for an output
+the arrival at the pin. The flat check times with the 5% derates, and its
+clock-to-output figures are given here with the derate divided out, because
+the views' output arcs carry none while their setup and hold arcs do.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - budget
-     - Liberty view, setup at SS
-     - flat, setup at SS
-     - Liberty view, hold at FF
-     - flat, hold at FF
-   * - ``eq_`` in
-     - 480 ps
-     - to be filled
-     - +66.7 ps
-     - to be filled
-     - +13.4 ps
-   * - ``soft_`` out
-     - 695 ps
-     - to be filled
-     - -16.8 ps
-     - to be filled
-     - +11.5 ps
-   * - ``reg_`` in
-     - 2.0 ns
-     - to be filled
-     - +1,148.1 ps
-     - to be filled
-     - +15.6 ps
-   * - ``reg_`` out
-     - 2.0 ns
-     - to be filled
-     - +1,595.4 ps
-     - to be filled
-     - +63.9 ps
+   * - figure
+     - corner
+     - Liberty view
+     - view with the SDC's port driver
+     - flat
+   * - ``eq_`` setup time
+     - SS
+     - -136.8 ps
+     - -137.4 ps
+     - -137.5 ps
+   * - ``reg_`` setup time
+     - SS
+     - 581.1 ps
+     - 574.4 ps
+     - 575.2 ps
+   * - ``soft_`` clock-to-output, latest
+     - SS
+     - 827.1 ps
+     - 835.0 ps
+     - 834.4 ps
+   * - ``reg_`` clock-to-output, latest
+     - SS
+     - 391.9 ps
+     - 409.3 ps
+     - 408.3 ps
+   * - ``eq_`` hold time
+     - FF
+     - 334.3 ps
+     - 332.7 ps
+     - 333.2 ps
+   * - ``reg_`` hold time
+     - FF
+     - 61.8 ps
+     - 67.4 ps
+     - 67.5 ps
+   * - ``soft_`` clock-to-output, earliest
+     - FF
+     - 446.6 ps
+     - 447.3 ps
+     - 447.4 ps
+   * - ``reg_`` clock-to-output, earliest
+     - FF
+     - 175.9 ps
+     - 181.4 ps
+     - 180.9 ps
+
+The views differ from flat timing by up to 17 ps (``reg_`` outputs at SS),
+and the whole difference is the SDC's BUFx4 port driver on ``clk`` and
+``cfg_clk``, which the flat check counts and the views leave out on
+purpose, because the chip drives those pins from its own tree. With that
+driver set on the view's pins (second column) every figure comes within
+1 ps of flat timing.
 
 Not run
 -------
