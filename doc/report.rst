@@ -4,8 +4,9 @@ Longan-PPT power and timing report
 Longan-PPT is an ASAP7 hard macro at 935 MHz with sixteen instances of
 ``longan_tile`` under the control top ``longan``. This report gathers its
 timing, power and implementation figures for the hand-off. The block is not
-signed off, so every table will be filled again from the final sign-off
-run.
+signed off: the tile's sign-off is OPEN on its control-logic mutants (12 of
+20 caught, 14 needed), and the top's follows it. Every other check of both
+levels passes, and so does every own check.
 
 Each figure names one of these runs. All were made on one build of both
 levels from a clean checkout of 01965c4.
@@ -164,7 +165,7 @@ Power
 -----
 
 Standard-cell power at TT over the last 1,024 cycles of each bench run
-(own block power check, own checks run):
+(own block power check):
 
 .. list-table::
    :header-rows: 1
@@ -194,17 +195,17 @@ Standard-cell power at TT over the last 1,024 cycles of each bench run
      - 55.69 to 58.01%
      - 3.58 to 3.63%
    * - top, its own cells
-     - 33.63 mW
-     - 22.53 mW
+     - 32.38 mW
+     - 21.88 mW
      - 2.20 mW
-     - 67.00%
-     - 6.54%
+     - 67.6%
+     - 6.8%
    * - block
-     - 334.31 mW
-     - 194.37 mW
+     - 333.06 mW
+     - 193.72 mW
      - 12.31 mW
-     - 58.14%
-     - 3.68%
+     - 58.16%
+     - 3.70%
    * - limit, block
      -
      -
@@ -212,22 +213,29 @@ Standard-cell power at TT over the last 1,024 cycles of each bench run
      - 60%
      - 15%
 
-Each tile's routed netlist replays the ports that its instance saw in the
-bench on the RTL, with every output compared. The top's own cells take the
-bench with the tiles as RTL, and the tiles, read as their Liberty views, are
-taken off its report. This leaves out the switching of the top's nets that
-the tiles drive (2.83 mW on the workload, 1.82 mW at half rate, none in
-idle), which the replays count only as the tile SDC's 5 fF port load. The
-own top power check runs the bench on the whole routed block at once and
-reads 335.92, 195.26 and 12.31 mW, or 58.13% and 3.66% (own checks run),
-within 0.5% of the sum on the workload.
+The bench runs each of the workload, half-rate and idle cases on the RTL
+while a recorder writes every port of each of the sixteen tile instances on
+every cycle. Each tile has its own symbols, its own neighbours' window
+vectors and its own ``ctl_grad_en``, so only lanes 0, 4, 8 and 12 run their
+error units under the default lane mask. Each recording is replayed on the
+routed tile netlist from a random state, every output that the RTL defines
+is compared from 32 cycles after reset, and the activity is taken over the
+last 1,024 cycles. The top's own cells take the same bench runs on the
+routed top netlist with the tiles as RTL, which the replays show to drive
+the same values at every compared output. Their power is the top's report
+less the tiles, read as their TT Liberty views. The block is the sum of the
+sixteen tiles and the top for each run, and the ratios are ratios of those
+sums. The sum leaves out the switching of the top's nets that the tiles
+drive (3.40 mW on the workload, 2.16 mW at half rate, none in idle), which
+the replays count only as the tile SDC's 5 fF port load. The own top power
+check runs the bench on the whole routed block at once and reads 335.22,
+194.94 and 12.31 mW, or 58.15% and 3.67%.
 
-The top's own cells alone reach 67% at half rate. Most of their power is
-combinational (24.2 mW of 33.6 mW on the workload, 16.3 mW at half rate),
-and which units keep it up was not traced. The limit applies to the whole
-block, which meets it with 1.9 points to spare.
+The top's own cells alone reach 67.6% at half rate, mostly in combinational
+logic. Which of its units keep that power up was not traced. The limit
+applies to the whole block, which meets it with 1.8 points to spare.
 
-Sign-off reads 21.98 mW for the tile (tile sign-off) and 384.5 mW for the
+Sign-off reads 21.98 mW for the tile (tile sign-off) and 383.2 mW for the
 block on the workload (top sign-off). The block figure counts every tile at
 the tile run's 21.98 mW, near the 22.3 to 22.6 mW of a selected lane here,
 while twelve of the sixteen lanes are not selected by default.
@@ -253,34 +261,33 @@ Implementation
      -
      - 436,925
      - top sign-off
-   * - cells, routed, without fill and taps
+   * - cells, routed, without fill
      - 30,339
-     - 40,087
-     - 525,511
-     - own checks run
+     - 38,817
+     - 524,241
+     - own checks
    * - SLVT share of cells (at most 35%)
-     - 18.10%
-     - 9.93%
-     - 17.48%
-     - own checks run
+     - 18.1%
+     - 10.2%
+     - 17.5%
+     - own checks
    * - flops behind clock gates (at least 92%)
      - 98.74% of 4,459
      - 96.51% of 4,072
      -
-     - own checks run
+     - own checks
    * - utilization (58%)
      - 57.79%
      -
      -
-     - own checks run
+     - tile sign-off, own checks
    * - die
      - 130.464 x 62.64 um
      -
      - 622.08 x 311.04 um
      - frozen outline
 
-Clock insertion delay at SS, without derates (own clock checks, own checks
-run):
+Clock insertion delay at SS, without derates (own clock checks):
 
 .. list-table::
    :header-rows: 1
@@ -293,21 +300,21 @@ run):
      - target
    * - every core register, flat
      - 75,131
-     - 584.2 ps
-     - 567.8 to 628.5 ps
-     - 60.8 ps
+     - 593.2 ps
+     - 576.2 to 616.2 ps
+     - 40.0 ps
      - 595 ps, skew at most 100 ps
    * - south bank
      - 514
-     - 607.8 ps
-     - 598.2 to 615.6 ps
-     - 9.6 ps from its mean
+     - 600.9 ps
+     - 589.0 to 610.6 ps
+     - 11.9 ps from its mean
      - at most 25 ps
    * - north bank
      - 430
-     - 598.1 ps
-     - 584.5 to 616.1 ps
-     - 18.0 ps from its mean
+     - 591.4 ps
+     - 582.2 to 609.1 ps
+     - 17.7 ps from its mean
      - at most 25 ps
    * - a tile's own tree
      - 4,459
@@ -316,8 +323,9 @@ run):
      - 22.7 ps
      - at most 280 ps, skew at most 50 ps
 
-At FF the flat mean is 392.3 ps with 44.0 ps of skew (own flat timing
-check). The tile sign-off reads 154.1 ps and 20.5 ps for the tile's tree.
+At FF the flat mean is 396.4 ps with 44.5 ps of skew (own flat timing
+check). The mean is held to 595 ps within 10 ps (Longan-PPT specification,
+insertion delay). The tile sign-off reads 154.1 ps and 20.5 ps for the tile's tree.
 
 Block Liberty view and flat timing at the ports
 -----------------------------------------------
@@ -391,10 +399,8 @@ driver set on the view's pins (second column) every figure comes within
 Not run
 -------
 
-- No whole sign-off run was made on the rebuild. Its figures above come
-  from the own checks alone.
-- The split by mode and the worst path of each group per level, which the
-  whole runs did not keep.
-- The block's Liberty views and their port figures.
-- Power at SS or FF, and power with the lane mask other than its default
+- Power at SS or FF, and power with a lane mask other than the default
   (lanes 0, 4, 8 and 12 selected).
+- The worst path of each group inside each level alone. The per-level
+  table gives the sign-off command's worst paths, and the group table is
+  flat.

@@ -301,3 +301,36 @@ from a run of the present history.
      -
      - 2,157 s wall, against 2,371 s before
      - ci-time
+   * - release run, make signoff from a clean checkout
+     - 01965c4
+     - tile
+     - sign-off, OPEN on control mutants
+     - +11.1
+     - 0
+     - +10.1
+     - 0
+     - router 0, DRC and LVS clean
+     - 26,187 synthesized, 30,339 placed, IR 0.45%
+     - release-signoff
+   * - release run, make signoff from a clean checkout
+     - 01965c4
+     - top
+     - sign-off, OPEN on levels only
+     - +4.4
+     - 0
+     - +3.0
+     - 0
+     - router 0, DRC and LVS clean
+     - 18,083 own cells synthesized, 436,925 in all, IR 1.99% and 2.01%
+     - release-signoff
+   * - release run, own checks
+     - 01965c4
+     - top and tiles
+     - own flat check, every own check passed
+     - +21.2
+     - 0
+     - +7.2
+     - 0
+     -
+     - 75,131 registers, mean insertion 593.2 ps, skew 40.0 ps
+     - release-signoff

@@ -3,19 +3,20 @@ longan,bench_cycles,2500
 longan,bench_steady_from_ns,31.6
 longan,bench_steady_to_ns,2675.5
 longan,bench_symbols_per_cycle,16
-longan,cell_area_um2,5159.44
+longan,cell_area_um2,5082.56
 longan,core_area_um2,189479
 longan,die_area_um2,193492
+longan,die_aspect_ratio,2
 longan,excepted_endpoints,1520
 longan,exceptions,18
-longan,hold_slack_ns,0.008381
+longan,hold_slack_ns,0.003032
 longan,max_delays_ns,1
 longan,period_ns,1.07
-longan,power_mw,384.497
-longan,setup_slack_ns,0.037104
+longan,power_mw,383.247
+longan,setup_slack_ns,0.004433
 longan,synth_cells,18083
 longan,timed_endpoints,36490
-longan,wire_length_um,2.02559e+06
+longan,wire_length_um,2.01804e+06
 longan_tile,bench_cycles,2500
 longan_tile,bench_steady_from_ns,31.6
 longan_tile,bench_steady_to_ns,2675.5

@@ -18,62 +18,68 @@ The picture is drawn by `make pictures` from the routed top.
 
 ## Status
 
-**Not signed off.** Both levels are routed, have a GDS and have had a whole
-run of the sign-off command in both modes on the present layouts. The tile
-passes 25 of its 26 checks and is OPEN on its control-logic mutants alone
-(12 of 20 caught, 14 needed). The top passes 27 checks, among them timing
-at every corner in both modes, gate-level simulation, equivalence, coverage,
-mutants, crossings, clocks, DRC and LVS. In that run its static IR drop
-read 1.99% and 2.01% against its 2.4%, but the check failed on two rows of
-the open list that no longer applied; a run of that check alone after the
-rows were removed says PASS (`--only ir` on the tree of a8a2034, layout of
-95bce81). The top's levels check stays OPEN while the tile is. The own flat
-timing of both levels meets hold and every setup path but the soft-symbol
-outputs, which miss by 16.8 ps (`runs/flat-ports.rst`). The block holds 436,925 cells and draws 384.5 mW at the
-typical corner on the workload. Open items stand in `signoff/pending` with
-their figures.
+**Not signed off.** One `make signoff` from a clean checkout of 01965c4
+built both levels from the RTL to GDS and ran the sign-off command on the
+tile and then the top, and the own checks (the release run,
+`runs/release-signoff.rst`). The top passes every check of its own, among
+them timing at every corner in both modes, static IR drop, gate-level
+simulation, equivalence, coverage, mutants, crossings, DRC and LVS. It is
+OPEN only through its levels check, because the tile is OPEN on one item:
+its control-logic mutants, 12 of 20 caught where 14 are needed. The eight
+survivors each change a clock gate's enable, which no port of the tile can
+show; four different attempts are listed in `signoff/pending`. The own
+checks pass, flat timing of both levels included. The block holds
+436,925 cells and draws 383.2 mW at the typical corner on the workload.
+The hand-off (`make handoff`) was built from these layouts, which are the
+best routed databases so far, and `doc/report.rst` gives the power and
+timing figures.
+
+CI takes 2,157 s in three timed lanes (`runs/ci-time.rst`), against the aim
+of about 20 minutes. The sign-off command's mutant analysis sets that length
+on its own, and no step was dropped to shorten it.
 
 The RTL was frozen after the first full pass of both levels, and changed
 since only for design review findings R18 and R19 (the soft symbols' frame
 at a quadrant step, and window terms of missing symbols), at f13a865. The
 outline is frozen at 130.464 x 62.64 um for the tile and 622.08 x 311.04 um
-(193,492 um2) for the top.
+(193,492 um2) for the top, and the locked limits hold it as a goal.
 
 ## Targets
 
-Figures are from the sign-off command (`signoff run`) unless the source
-names one of the project's own checks (`make own-checks`, `checks/`), which
-cover what the command does not measure. The tile's whole run was made on
-the tree of a5ef122 and the top's at 95bce81; the own checks ran on those
-layouts. Runs are described in `runs/`. The files under `tests/fixtures/`
-with DEF, SPEF and netlist suffixes are small hand-written bad inputs for
-the own checks' self-tests, not build products.
+Every figure is from the release run at 01965c4 unless it says otherwise.
+Figures of the sign-off command come from its runs on the tile and on the
+top (the tiles by their views), the others from the project's own checks
+(`make own-checks`, `checks/`), which cover what the command does not
+measure. The files under `tests/fixtures/` with DEF, SPEF and netlist
+suffixes are small hand-written bad inputs for the own checks' self-tests,
+not build products.
 
 | target | limit | measured | source | status |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 32 ps uncertainty | slack >= 0 at 1,070 ps | tile +11.1 ps; top +37.1 ps (tiles by their views); flat across both levels -16.8 ps on the soft_ outputs, every other path met | tile and top whole runs; own flat timing | closed at each level; open flat, on the soft_ outputs (runs/flat-ports.rst) |
-| hold at FF, 10 ps uncertainty | slack >= 0 | tile +10.1 ps; top +8.4 ps in both modes; flat +8.6 ps | as above | closed |
-| configuration clock | 250 MHz, 120 ps | met within the top's slack above, crossings bounded at 1.0 ns | top whole run | closed |
-| port budgets | eq_ 480 ps in, soft_ 695 ps out, reg_ 2.0 ns | met in the top's run, port registers within 23.1 ps of their mean; flat: see setup | top whole run | closed at the top's level |
-| core skew, flat | <= 100 ps | 60.8 ps over 75,131 registers | own clock check | closed |
-| mean insertion delay, flat | 595 ps | 584.2 ps at SS | own clock check | closed within the check's 25 ps |
-| tile clock tree | <= 280 ps, skew <= 50 ps | 154.1 ps, 20.5 ps | tile whole run | closed |
-| port banks | within 25 ps of each bank's mean | south 9.6 ps, north 18.0 ps | own clock check | closed |
-| tile utilization | 58% routed | 57.8% | tile whole run, own check | closed |
+| setup at SS, 5% OCV, 32 ps uncertainty | slack >= 0 at 1,070 ps | tile +11.1 ps; top +4.4 ps (broadcast into tile 10); flat across both levels +21.2 ps, soft_ outputs +24.5 ps | tile and top sign-off; own flat timing | closed |
+| hold at FF, 10 ps uncertainty | slack >= 0 | tile +10.1 ps; top +5.7 ps func, +3.0 ps shift; flat +7.2 ps in both modes | as above | closed |
+| configuration clock | 250 MHz, 120 ps | met in the top's timing, crossings bounded at 1.0 ns | top sign-off | closed |
+| port budgets | eq_ 480 ps in, soft_ 695 ps out, reg_ 2.0 ns | met at the top and flat, port registers within the sign-off's bound of their mean | top sign-off; own flat timing | closed |
+| core skew, flat | <= 100 ps | 40.0 ps over 75,131 registers | own clock check | closed |
+| mean insertion delay, flat | 595 ps | 593.2 ps at SS (tolerance 10 ps, Longan-PPT specification, insertion delay) | own clock check | closed |
+| tile clock tree | <= 280 ps, skew <= 50 ps | 154.1 ps, 20.5 ps | tile sign-off | closed |
+| port banks | within 25 ps of each bank's mean | south 11.9 ps, north 17.7 ps | own clock check | closed |
+| tile utilization | 58% routed | 57.8% | tile sign-off, own check | closed |
 | channels between tiles | <= 12 um | 11.98 um | own check | closed |
-| routing layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | as set | target check in CI at 95bce81; routing in both whole runs | closed |
-| static IR drop | 0.6% tile, 2.4% top | tile 0.45%; top 1.99% VDD, 2.01% VSS | tile whole run; top whole run and its IR check alone after a8a2034 | closed |
-| SLVT share | <= 35% of cells | tile 18.1%, top 9.9%, both levels 17.5% | own check | closed |
-| idle and half-rate power | <= 15% and <= 60% of full load | tiles 3.36% and 57.15%; the top's own cells 3.66% and 58.13% | own power check | closed |
+| routing layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | as set | routing checks of both sign-off runs | closed |
+| static IR drop | 0.6% tile, 2.4% top | tile 0.45%; top 1.99% VDD, 2.01% VSS | tile and top sign-off | closed |
+| SLVT share | <= 35% of cells | tile 18.1%, top 10.2%, both levels 17.5% | own check | closed |
+| idle and half-rate power | <= 15% and <= 60% of full load, whole block | block 3.70% and 58.16% (sixteen tiles 3.36% and 57.15%, the top's own cells 6.8% and 67.6%) | own block power check | closed |
 | flops behind clock gates | >= 92% | tile 98.74%, top 96.51% | own check | closed |
 | operand isolation | no toggles in an unselected lane's error unit or a disabled phase | 0 in the unit, its input logic and both rotators | own check | closed |
-| throughput | 16 symbols per cycle | 16.0 | bench workload in both whole runs | closed |
+| throughput | 16 symbols per cycle | 16.0 | bench workload in both sign-off runs | closed |
 | loop latency | <= 26 cycles | 20 | specification, bench bit-exact against the model | closed |
-| size | tile about 26,000, top about 14,000 of its own | tile 26,187; top 18,083 of its own synthesized | size check in both whole runs | closed |
+| size | tile about 26,000, top about 14,000 of its own | tile 26,187; top 18,083 of its own synthesized, the plan's figure corrected by unit (Longan-PPT specification, size) | size check in both sign-off runs | closed |
 | scan | 8 chains a tile, 3 + 1 in the top | 132 chains shift clean, 557 to 558 flops a tile chain | own scan shift check | closed |
 | reset to a known state | no control output unknown | 0 unknown after reset | own four-state check | closed |
-| mutants | 26 of 30, 14 of 20 control | top 28 of 30, 16 of 20; tile 28 of 30, 12 of 20 | whole runs | open (tile control) |
-| DRC and LVS | clean | tile and top clean | whole runs | closed |
+| mutants | 26 of 30, 14 of 20 control | top 28 of 30, 16 of 20; tile 28 of 30, 12 of 20 | both sign-off runs | open (tile control) |
+| DRC and LVS | clean | tile and top clean | both sign-off runs | closed |
+| outline | tile <= 8,172.3 um2, top <= 193,491.8 um2 at 2:1 | 8,172.3 um2; 193,491.8 um2, 2.0 | goals of both sign-off runs | closed |
 
 ## Repository
 
