@@ -88,25 +88,25 @@ with the reason.
      - Clock gating alone left the error unit and disabled rotators toggling.
      - Error-unit input registers enabled by valid and the lane's enable; AND gates on each rotator's input.
      - Per-net toggle counts from the workload on the routed netlist.
-     - closed: on the routed tile the error unit, its input logic and both disabled phases' rotators read 0 toggles (own isolation check on the tile of a5ef122)
+     - closed: on the routed tile the error unit, its input logic and both disabled phases' rotators read 0 toggles (own isolation check, release run at 01965c4)
    * - R13
      - high
      - A tile sized at 58% of its synthesized area lands at 62 to 71% after the clock tree and repair.
      - Size from the routed area (x 1.2 / 0.58) and freeze the outline from the first routed tile.
      - First routed tile's utilization.
-     - closed: at nine phases the first outline routed at 60.3%; the frozen 130.464 x 62.64 um outline routes at 57.8% (tile sign-off on the tree of a5ef122)
+     - closed: at nine phases the first outline routed at 60.3%; the frozen 130.464 x 62.64 um outline routes at 57.8% (tile sign-off, release run at 01965c4)
    * - R14
      - medium
      - The 595 ps insertion delay was not split, and a stock tile tree can reach 480 ps.
      - Tile tree at most 280 ps, skew 50 ps in the tile and 50 ps in the top, banks within 25 ps of their mean.
      - Tile clock latency after its tree; flat timing of the top.
-     - closed: tile 154.1 ps with 20.5 ps skew (tile sign-off on the tree of a5ef122); flat 593.2 ps mean (595 within 10) and 40.0 ps skew over 75,131 registers, banks within 11.9 and 17.7 ps of their means (own clock check on the layouts of a7c1b79, after the top's tree was balanced to the tiles' latency in place and trimmed on extracted wires)
+     - closed: tile 154.1 ps with 20.5 ps skew (tile sign-off); flat 593.2 ps mean (595 within 10) and 40.0 ps skew over 75,131 registers, banks within 11.9 and 17.7 ps of their means (own clock check), both in the release run at 01965c4, after the top's tree was balanced to the tiles' latency in place and trimmed on extracted wires
    * - R15
      - medium
      - A 1% / 2% IR split does not hold with one feed point per bump.
      - 0.6% in the tile, 2.4% in the top, bumps at 50 um or less with spread feed points.
      - Sign-off's static drop on the tile and the top.
-     - closed: the tile reads 0.45% (sign-off on the tree of a5ef122), the top 1.99% on VDD and 2.01% on VSS (sign-off at 95bce81), after the top's straps were made denser and the bumps moved onto same-net strap crossings (run record of the top's power grid)
+     - closed: the tile reads 0.45% and the top 1.99% on VDD and 2.01% on VSS (both sign-off runs of the release run at 01965c4), after the top's straps were made denser and the bumps moved onto same-net strap crossings (run record of the top's power grid)
    * - R16
      - low
      - Control pins on the edge nearest the control column face away from it in mirrored tiles.
