@@ -143,6 +143,11 @@ Notes
 - The flat check and the top's own run disagree on the soft_ outputs by
   design: sign-off counts the budgets from a register of the top's own and
   the flat check from a tile register. Both meet.
+- ``make signoff`` exited 0: the sign-off command ends with exit 0 on OPEN,
+  where every miss stands on the open list, and the own checks all passed.
 - Not run in this command: the hand-off (``make handoff``), the pictures and
   the Liberty view's port figures, which were made afterwards from the same
-  build folder.
+  build folder. The hand-off holds 24 files with their checksums: for each
+  of the tile and the block the GDS, LEF, Liberty at SS, TT and FF, netlist,
+  SPEF at SS, TT and FF and the SDC of both modes, and the interface notes
+  and the report, copied again after the report was written (c63085d).
