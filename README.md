@@ -85,10 +85,10 @@ not build products.
 
 | folder | content |
 |---|---|
-| `doc/` | specification, interface notes and register map, integration notes, verification, design review table |
+| `doc/` | specification, interface notes and register map, integration notes, power and timing report, verification, design review table |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact Python model and the stimulus generator that writes `tests/cases/` |
-| `tb/` | self-checking testbench, twelve runs |
+| `tb/` | self-checking testbench, twelve runs, and the tile clock-gate checks of the project's own bench runs |
 | `constraints/` | SDC by level and mode, in ps and fF |
 | `flow/` | layout scripts, one per stage, and the settings of each level |
 | `checks/` | the project's own checks of the targets that sign-off does not measure |
