@@ -84,11 +84,35 @@ follow one another on one or two cores:
 More threads shorten only the middle phase, so the lane split cannot bring
 CI much under 35 minutes. Everything else now runs within the mutants' time.
 
+Landing run
+-----------
+
+``.ci/run`` from a clean clone of 9141ba8 with an empty ``HOME``, with one
+other job (four threads of own checks) on the machine for its first
+minutes, passed in 1,723 s:
+
+.. code-block:: text
+
+   step              threads  start s  end s  wall s  result
+   cases                   1        0     15      15  pass
+   function               13        0   1723    1723  pass
+   tile_place              1        0     90      90  pass
+   bump_map                1       15     16       1  pass
+   model_tests             1       16    133     117  pass
+   tile_proof              1       90    231     141  pass
+   check_selftests         1      133    173      40  pass
+   top_synthesis           1      173    187      14  pass
+   early_top               1      187    409     222  pass
+   target_check            1      231    233       2  pass
+   early_tile              1      233    630     397  pass
+   total                            0   1723    1723
+   ci: 11 passed, 0 failed
+
 Open
 ----
 
-- The aim of about 20 minutes is not met. Run 2 measured 2,157 s against
-  2,371 s before. Tests that catch the survivors would shorten the last
+- The aim of about 20 minutes is not met. Run 2 measured 2,157 s and the
+  landing run 1,723 s, against 2,371 s before. Tests that catch the survivors would shorten the last
   phase, and nothing in the Makefile can shorten the first.
 - Neither run was made on an idle machine, and the old arrangement was not
   timed again under the same load.

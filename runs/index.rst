@@ -334,3 +334,14 @@ from a run of the present history.
      -
      - 75,131 registers, mean insertion 593.2 ps, skew 40.0 ps
      - release-signoff
+   * - CI at landing, from a clean clone
+     - 9141ba8
+     - both
+     - CI, every step passed
+     -
+     -
+     -
+     -
+     -
+     - 1,723 s wall
+     - ci-time

@@ -34,8 +34,8 @@ The hand-off (`make handoff`) was built from these layouts, which are the
 best routed databases so far, and `doc/report.rst` gives the power and
 timing figures.
 
-CI takes 2,157 s in three timed lanes (`runs/ci-time.rst`), against the aim
-of about 20 minutes. The sign-off command's mutant analysis sets that length
+CI passed from a clean clone with an empty HOME at 9141ba8 in 1,723 s, in
+three timed lanes (`runs/ci-time.rst`), against the aim of about 20 minutes. The sign-off command's mutant analysis sets that length
 on its own, and no step was dropped to shorten it.
 
 The RTL was frozen after the first full pass of both levels, and changed
@@ -104,7 +104,7 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the
 
 | command | does |
 |---|---|
-| `make ci` | the test command: cases current, the bump map current, model tests, sign-off of the design and bench with coverage and mutants, the tile's flow through placement with an equivalence proof of its placed netlist, early sign-off of both levels, the floorplan and scan target check, and the own checks' self-tests, in three lanes side by side with each step's time printed at the end (2,157 s in `runs/ci-time.rst`) |
+| `make ci` | the test command: cases current, the bump map current, model tests, sign-off of the design and bench with coverage and mutants, the tile's flow through placement with an equivalence proof of its placed netlist, early sign-off of both levels, the floorplan and scan target check, and the own checks' self-tests, in three lanes side by side with each step's time printed at the end (1,723 s at 9141ba8, `runs/ci-time.rst`) |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on the tile and then the top with `--record`, and the own checks |
 | `make handoff` | the views of the tile and the block (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode), the register map and the report, into `build/handoff/` |
 | `make release` | `make signoff`, then `make handoff` |
