@@ -89,3 +89,19 @@ tool-versions:
 	@$(EQUIVALENCE_TOOL) --version
 
 .PHONY: tool-versions
+
+# MUTANT PROOFS
+# Each surviving control mutant of the tile against the RTL, first at its own
+# module and at the tile where the module differs.
+MUTANTS_CSV ?= $(BUILD)/signoff/longan_tile/mutants/mutants.csv
+MUTANT_PROOFS = $(BUILD)/mutant_proofs
+MUTANT_JOBS ?= 1
+mutant_proofs = SLOW_LIBS='$(SLOW_LIBS)' $(PYTHON) tools/prove_mutants.py --out $(MUTANT_PROOFS) --threads 4 --wall 1200
+
+mutant-proofs:
+	$(mutant_proofs) --jobs $(MUTANT_JOBS) $(MUTANTS_CSV)
+
+mutant-proofs-selftest:
+	$(mutant_proofs) --selftest
+
+.PHONY: mutant-proofs mutant-proofs-selftest
