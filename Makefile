@@ -131,7 +131,7 @@ $(TILE)/final.gds: $(call tile_hashes,flow/gds.py $(TILE)/final.def)
 TILE_VIEWS := $(TILE)/views/longan_tile.lef $(foreach corner,SS TT FF,$(TILE)/views/longan_tile_$(corner).lib)
 TILE_HANDOFF := $(TILE_VIEWS) $(TILE)/views/longan_tile.gds $(TILE)/views/longan_tile.v \
     $(foreach corner,SS TT FF,$(TILE)/views/longan_tile_$(corner).spef) \
-    $(TILE)/views/longan_tile_func.sdc $(TILE)/views/longan_tile_shift.sdc
+    $(foreach mode,func shift,$(foreach corner,SS TT FF,$(TILE)/views/longan_tile_$(mode)_$(corner).sdc))
 
 $(TILE)/views/longan_tile.lef: $(call tile_stage,flow/views.tcl,$(TILE)/final.odb)
 	$(call layout,$(TILE),$(TILE_SETTINGS),flow/views.tcl,views_lef,VIEW=lef)
@@ -146,9 +146,12 @@ $(TILE)/views/longan_tile.v: $(TILE)/final.v
 $(TILE)/views/longan_tile.gds: $(TILE)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(TILE)/views/longan_tile_%.sdc: constraints/longan_tile_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+$(TILE)/views/longan_tile_func_%.sdc: flow/handoff_sdc.tcl constraints/longan_tile_func.sdc \
+    $(TILE)/views/longan_tile.v $(TILE)/views/longan_tile_%.spef
+	$(call handoff_sdc,$(TILE),longan_tile,func,$*)
+$(TILE)/views/longan_tile_shift_%.sdc: flow/handoff_sdc.tcl constraints/longan_tile_shift.sdc \
+    $(TILE)/views/longan_tile.v $(TILE)/views/longan_tile_%.spef
+	$(call handoff_sdc,$(TILE),longan_tile,shift,$*)
 
 tile-cts: $(TILE)/7_cts.odb
 tile-route: $(TILE)/9_route.odb
@@ -250,7 +253,7 @@ top-gds: $(TOP)/final.gds
 TOP_VIEWS := $(TOP)/views/longan.lef $(foreach corner,SS TT FF,$(TOP)/views/longan_$(corner).lib)
 TOP_HANDOFF := $(TOP_VIEWS) $(TOP)/views/longan.gds $(TOP)/views/longan.v \
     $(foreach corner,SS TT FF,$(TOP)/views/longan_$(corner).spef) \
-    $(TOP)/views/longan_func.sdc $(TOP)/views/longan_shift.sdc
+    $(foreach mode,func shift,$(foreach corner,SS TT FF,$(TOP)/views/longan_$(mode)_$(corner).sdc))
 
 $(TOP)/views/longan.lef: $(call top_stage,flow/top_views.tcl,$(TOP)/final.odb)
 	$(call layout,$(TOP),$(TOP_SETTINGS),flow/top_views.tcl,views_lef,VIEW=lef)
@@ -265,9 +268,12 @@ $(TOP)/views/longan.v: $(TOP)/final.v
 $(TOP)/views/longan.gds: $(TOP)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(TOP)/views/longan_%.sdc: constraints/longan_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+$(TOP)/views/longan_func_%.sdc: flow/handoff_sdc.tcl constraints/longan_func.sdc \
+    $(TOP)/views/longan.v $(TOP)/views/longan_%.spef $(TILE)/views/longan_tile_%.lib
+	$(call handoff_sdc,$(TOP),longan,func,$*,$(TILE)/views/longan_tile_$*.lib)
+$(TOP)/views/longan_shift_%.sdc: flow/handoff_sdc.tcl constraints/longan_shift.sdc \
+    $(TOP)/views/longan.v $(TOP)/views/longan_%.spef $(TILE)/views/longan_tile_%.lib
+	$(call handoff_sdc,$(TOP),longan,shift,$*,$(TILE)/views/longan_tile_$*.lib)
 
 top-views: $(TOP_VIEWS)
 top-handoff: $(TOP_HANDOFF)
@@ -439,13 +445,62 @@ handoff: $(HANDOFF_FILES)
 	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) > SHA256SUMS
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
 
-# RELEASE
-# The hand-off is built only after a sign-off run that did not fail.
-release:
-	$(MAKE) signoff
-	$(MAKE) handoff
+# STANDALONE SDC
+# The hand-off SDC of each mode and corner holds, as figures, the clock
+# arrival that the project's constraints take from the sign-off helper, so
+# that it reads in a timer without that helper. The arrival is measured on
+# the level's own views, one corner per session. The comment names the commit.
+HANDOFF_RUN ?= $(shell git rev-parse --short HEAD)
+HANDOFF_STA ?= sta -threads $(THREADS) -no_splash -exit
+# $(call handoff_sdc,LEVEL_DIR,DESIGN,MODE,CORNER,BLOCK_LIBS)
+define handoff_sdc
+	@mkdir -p $(1)/logs
+	@test -n '$(HANDOFF_RUN)' || { echo "$@: no commit to name, set HANDOFF_RUN"; exit 1; }
+	HANDOFF_LIBS='$(call kit_libs,$(4)) $(5)' HANDOFF_NETLIST=$(1)/views/$(2).v HANDOFF_TOP=$(2) \
+	HANDOFF_SPEF=$(1)/views/$(2)_$(4).spef HANDOFF_CONSTRAINTS=constraints/$(2)_$(3).sdc \
+	HANDOFF_CORNER=$(4) HANDOFF_RUN='$(HANDOFF_RUN)' HANDOFF_OUT=$@ \
+	$(HANDOFF_STA) flow/handoff_sdc.tcl > $(1)/logs/handoff_sdc_$(3)_$(4).log 2>&1 \
+	    || { tail -20 $(1)/logs/handoff_sdc_$(3)_$(4).log; exit 1; }
+endef
 
-.PHONY: handoff release
+# Each level of the hand-off is timed from its own files in a clean session,
+# once with the project's constraints and the helper and once with the
+# standalone SDC, and every port group's worst slack must agree within 1 ps
+# at both corners. The self-test must see a moved arrival and a file that
+# still sources the helper fail.
+HANDOFF_CHECK = $(PYTHON) -B checks/handoff_sdc.py --handoff $(HANDOFF) --constraints constraints \
+    --libs 'SS=$(call kit_libs,SS)' --libs 'FF=$(call kit_libs,FF)' --sta '$(HANDOFF_STA)'
+
+check-handoff-sdc:
+	@mkdir -p $(BUILD)/checks
+	$(HANDOFF_CHECK) --work $(BUILD)/checks/handoff_sdc --jobs 2 > $(BUILD)/checks/handoff_sdc.txt; \
+	status=$$?; cat $(BUILD)/checks/handoff_sdc.txt; exit $$status
+
+check-handoff-sdc-selftest:
+	$(HANDOFF_CHECK) --work $(BUILD)/checks/handoff_sdc_selftest --jobs 2 --selftest
+
+.PHONY: check-handoff-sdc check-handoff-sdc-selftest
+
+# RELEASE
+# Every level from its sources, then the sign-off command under the release
+# bars on the tile, with the own checks and the hand-off beside it, and then
+# on the top, which reads the tile's verdict. The figures are compared with
+# runs/signoff.csv, which a release cannot write. The hand-off is built from
+# the same layouts whatever the verdicts, and the target fails if any part
+# failed.
+release: tile-handoff top-gds top-spef
+	status=0; \
+	$(MAKE) -k -j3 release-tile own-checks release-handoff || status=1; \
+	$(SIGNOFF) run --release signoff/longan.toml || status=1; \
+	exit $$status
+
+release-tile:
+	$(SIGNOFF) run --release signoff/longan_tile.toml
+
+release-handoff: handoff
+	$(MAKE) check-handoff-sdc
+
+.PHONY: handoff release release-tile release-handoff
 
 # SIZE BY UNIT
 # The top synthesized with its units kept whole, for the plan's size table.

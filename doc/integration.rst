@@ -2,8 +2,8 @@ Integration notes
 =================
 
 Longan-PPT is delivered as a hard macro with its GDS, an abstract LEF, a
-Liberty view for each corner (SS, TT and FF), the netlist, parasitics and
-the SDC of each mode. These notes cover what the chip must provide around
+Liberty view for each corner (SS, TT and FF), the netlist, parasitics for
+each corner and an SDC for each mode and corner. These notes cover what the chip must provide around
 it. The ports, the register map and the behaviour at them are in the
 interface notes (Longan-PPT interface).
 
@@ -204,6 +204,66 @@ registers, because the 695 ps outside leave only 343 ps inside after the
 32 ps setup uncertainty. ``rst_n``, ``cfg_rst_n``, ``scan_in`` and
 ``scan_out`` have no functional budget. They are bounded at 1.0 ns from or
 to their pins, which keeps the wire to their first or last stage short.
+
+Reference arrival in the hand-off SDC
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Our own constraints take the reference register from a helper of our
+sign-off command when they are read. It is the register whose clock arrival
+lies nearest the mean of its clock. A chip's timer has no such helper, so
+the hand-off SDC states that register's arrival as figures, measured on the
+extracted wires of the same layout with one corner loaded at a time. There
+is one file per mode and corner (``longan_func_SS.sdc``,
+``longan_tile_shift_FF.sdc``), because the arrival moves with the corner.
+Each file names the register and the commit it was measured on, and sets an
+early and a late arrival for each clock. Max delays add the late arrival and
+min delays the early one, which is how OpenSTA times a reference pin. The
+file propagates the clocks itself and must be read with the SPEF of its own
+corner. The figures of the release layouts (01965c4) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - clock
+     - SS, early and late
+     - TT, early and late
+     - FF, early and late
+   * - block, func
+     - ``clk``
+     - 546.0, 624.1 ps
+     - 419.8, 479.5 ps
+     - 350.4, 399.8 ps
+   * - block, func
+     - ``cfg_clk``
+     - 146.8, 172.8 ps
+     - 108.3, 127.7 ps
+     - 89.0, 104.2 ps
+   * - block, shift
+     - ``clk``
+     - 539.8, 613.4 ps
+     - 420.9, 477.5 ps
+     - 352.2, 399.0 ps
+   * - block, shift
+     - ``cfg_clk``
+     - 142.1, 163.4 ps
+     - 108.8, 124.6 ps
+     - 92.1, 105.2 ps
+   * - tile, func
+     - ``clk``
+     - 140.9, 168.5 ps
+     - 108.4, 128.9 ps
+     - 92.0, 108.5 ps
+   * - tile, shift
+     - ``clk``
+     - 132.5, 157.8 ps
+     - 103.0, 121.8 ps
+     - 88.3, 103.8 ps
+
+``make check-handoff-sdc`` times each level from the hand-off's own files in
+two clean OpenSTA sessions, one with our constraints and the helper and one
+with the hand-off SDC. The worst setup and hold slack of every port group
+must agree within 1 ps at SS and FF. TT is written but not checked.
 
 Supply
 ------
