@@ -191,6 +191,21 @@ Tile ports
 A distance vector is {valid[N-1:0], D[N-1:0]} with D_k on bits 12k+11:12k
 and valid bit k on bit 12N+k. Every tile port is registered at the pin.
 
+The tile registers ``rst_n`` at its pin. Its registers load under reset
+from the edge after ``rst_n`` is first sampled low up to and including the
+first edge at which it is sampled high, and every clock gate is open at
+those edges. At every other edge a data output changes only together with
+its valid. An edge that leaves ``out_valid`` low leaves ``out_data``
+unchanged. The same holds for field k of ``win_out`` and of
+``win_out_early`` with valid bit k of the same vector, and for the five
+``grad_`` fields with ``grad_valid``. The tile sets no minimum length of
+reset (the block holds ``rst_n`` for at least 8 cycles). A reset held for at
+least 20 cycles with the inputs held still leaves every output at a value
+that those inputs alone decide, whatever the tile held before the reset.
+Beyond these rules the data outputs are undefined while their valid is low.
+Bit floor(N/2) of ``ctl_phase_en``, the loop's own phase, is always set by
+the top.
+
 Register map
 ------------
 

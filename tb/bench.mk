@@ -32,3 +32,52 @@ bench-one: $(BENCH_BIN)
 	@$(BENCH_BIN) +test=$(TEST) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$(TEST).log 2>&1; \
 	  grep -v '^- ' $(BENCH_DIR)/$(TEST).log; \
 	  $(call bench_verdict,$(BENCH_DIR)/$(TEST).log)
+
+# TILE TESTBENCH
+# The tile alone at its own ports, on the RTL and on each mutated copy that the
+# mutant proofs leave in build/mutant_proofs. Every copy must fail a run.
+TILE_BENCH_RUNS  := test=traffic,seed=1 test=traffic,seed=2 test=reset,seed=1 test=reset,seed=2
+TILE_BENCH_DIR   := build/tile_bench
+TILE_RTL_FILES   := lgn_pkg.sv lgn_clock_gate.sv lgn_isolate.sv tile_mix.sv tile_rotate.sv \
+                    tile_search.sv tile_window.sv tile_decide.sv tile_error.sv longan_tile.sv
+TILE_MUTANTS_DIR ?= build/mutant_proofs
+
+# $(call tile_bench_build,RTL_DIR,OUT_DIR)
+tile_bench_build = mkdir -p $(2) && \
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -j 4 --timescale 1ns/1ps \
+	  --top-module tile_tb $(addprefix $(1)/,$(TILE_RTL_FILES)) tb/models/icg_cell.sv tb/models/and_cell.sv tb/tile_tb.sv \
+	  --Mdir $(2)/obj -o Vtile_tb > $(2)/build.log 2>&1
+
+# Prints PASS or FAIL for each run and returns 1 when any run fails.
+# $(call tile_bench_runs,OUT_DIR)
+tile_bench_runs = failed=0; \
+	for run in $(TILE_BENCH_RUNS); do \
+	  log=$(1)/$$run.log; \
+	  timeout 60 $(1)/obj/Vtile_tb $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  if $(call bench_verdict,$$log); then echo "PASS $$run"; else echo "FAIL $$run ($$log)"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
+.PHONY: tile-bench tile-bench-mutants
+
+tile-bench:
+	@$(call tile_bench_build,rtl,$(TILE_BENCH_DIR)/rtl) || { tail -20 $(TILE_BENCH_DIR)/rtl/build.log; exit 1; }
+	@$(call tile_bench_runs,$(TILE_BENCH_DIR)/rtl)
+
+tile-bench-mutants:
+	@copies=$$(ls -d $(TILE_MUTANTS_DIR)/*/rtl 2>/dev/null | sed 's,/rtl$$,,'); \
+	test -n "$$copies" || { echo "no mutated copies in $(TILE_MUTANTS_DIR)"; exit 1; }; \
+	survivors=0; \
+	for copy in $$copies; do \
+	  name=$$(basename $$copy); \
+	  out=$(TILE_BENCH_DIR)/mutants/$$name; \
+	  if ! { $(call tile_bench_build,$$copy/rtl,$$out); }; then \
+	    echo "BUILD FAILED $$name ($$out/build.log)"; survivors=$$((survivors + 1)); continue; \
+	  fi; \
+	  if ( $(call tile_bench_runs,$$out) ) > $$out/runs.txt; then \
+	    echo "SURVIVED $$name"; survivors=$$((survivors + 1)); \
+	  else \
+	    echo "CAUGHT $$name by $$(grep -c '^FAIL' $$out/runs.txt) of $(words $(TILE_BENCH_RUNS)) runs"; \
+	  fi; \
+	done; \
+	test $$survivors -eq 0
