@@ -385,6 +385,7 @@ ci-lane-checks:
 	$(call ci_step,cases,1,check-cases)
 	$(call ci_step,bump_map,1,check-bumps)
 	$(call ci_step,model_tests,1,model-test)
+	$(call ci_step,tile_bench,1,tile-bench)
 	$(call ci_step,check_selftests,1,own-checks-selftest)
 	$(call ci_step,top_synthesis,1,$(CI)/top/synth.v)
 	$(call ci_step,early_top,1,ci-early-top)
