@@ -52,7 +52,7 @@ with the reason.
      - Clock gates enabled by valid alone keep reset from the loop state when ``eq_valid`` is low, and a random start with \|a\|^2 + \|b\|^2 >= 5 never recovers.
      - Reset loads the loop and coefficient registers at both levels with every gate open, held at least 8 cycles; the clipped correction of R1.
      - Four-state simulation with ``eq_valid`` low through reset; model random-start test; bench ``core_reset`` at both parities; the tile clock-gate checks in tb/ (every gate open in every reset cycle, reset values loaded).
-     - closed: own four-state check reads no unknown control output or loop state after reset (RTL of f13a865); model random-start test and bench core_reset pass; the clock-gate checks pass in all twelve runs and fail on a reset term stuck at 0 or inverted (005a4c5)
+     - closed: own four-state check reads no unknown control output or loop state after reset (RTL of f13a865); model random-start test and bench core_reset pass; the clock-gate checks pass in all twelve runs and fail on a reset term stuck at 0 or inverted (005a4c5); the tile bench at the tile's own ports checks that a long reset leaves every output set by the held inputs alone, and catches the surviving mutants 99, 100 and 110 that leave a register out of the reset flush (1925a44)
    * - R7
      - high
      - After a mask change, lanes and test phases were used before their first fresh values arrived.

@@ -197,3 +197,39 @@ still not caught there. Sign-off's function checks (lock, design, bench,
 coverage and mutants) on the working tree over 5d0e4a9, with these checks
 added, caught 28 of 30 mutants over all modules and 12 of 20 in control
 logic, with the same eight control survivors as before.
+
+Tile bench at the tile's own ports
+----------------------------------
+
+The interface notes (tile ports) state two rules for a tile's outputs: a
+data output changes only together with its valid outside reset, and a reset
+of at least 20 cycles with the inputs held leaves every output at a value
+that those inputs alone decide. ``tb/tile_tb.sv`` tests them on one tile at
+its own ports (``make tile-bench``). It drives random symbols at full rate,
+half rate, with random gaps and long idle spells, coefficient sets, phase
+masks, gradient enables and neighbour vectors that change at random, also in
+gaps, and resets of 1 to 30 cycles in mid-traffic. On every edge it checks
+the first rule for ``out_data``, every field of ``win_out`` and
+``win_out_early`` and the five gradients, the valid latencies of the
+specification's pipeline table (6, 7, 13 and 14 edges), and that ``win_out``
+repeats ``win_out_early`` one edge later. For the second rule it holds one
+input pattern through resets of 21 to 40 cycles, once after power-up and
+three times after traffic, and compares every output for 24 cycles after
+each. It has four runs (``traffic`` and ``reset``, seeds 1 and 2), which
+take about 0.2 s in Verilator.
+
+The bench answers the tile's surviving control mutants, each of which the
+equivalence checker shows to change a tile output (runs record "Control
+mutants of the tile by equivalence proof"). On the RTL it passes in
+Verilator (seeds 1 to 8) and in the simulator (seeds 1 to 4). On the mutated
+copies it catches 93, 99, 100 and 110 and passes 94, 102, 104 and 107,
+whose changes either reach only values that the specification leaves
+undefined or are overwritten before any output uses them.
+``make tile-bench-mutants`` runs it on every copy and fails while any copy
+passes, so it fails today on those four, and it was also seen to fail on an
+unmutated copy.
+
+The bench is an extra bench of the tile's sign-off configuration, so the
+sign-off command counts it for coverage and mutants in ordinary runs (control
+mutants 16 of 20, lines and branches 100%), but not at a release, where the
+tile's bench is the block's bench alone.

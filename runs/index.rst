@@ -345,3 +345,69 @@ from a run of the present history.
      -
      - 1,723 s wall
      - ci-time
+   * - control mutants of the tile, one proof each
+     - (e15e9d8)
+     - tile
+     - RTL proofs, 7 of 8 differ at module and tile, 2 with no answer at the tile
+     -
+     -
+     -
+     -
+     -
+     - 1,200 s wall limit a proof
+     - mutant-proofs
+   * - tile bench at its own ports, function checks
+     - (1925a44)
+     - tile
+     - sign-off design, bench, coverage and mutants passed (partial run)
+     -
+     -
+     -
+     -
+     -
+     - control mutants 16 of 20, all 29 of 30, lines and branches 100%
+     - mutant-proofs
+   * - release layout, global route again
+     - 01965c4
+     - top
+     - global route, repair as released
+     - -130.4
+     - -4514.4
+     - +10.1
+     - 0
+     -
+     - 5,040 um2 own cells movable
+     - top-repair
+   * - repair without shrinking or threshold swaps
+     - (de49e48)
+     - top
+     - sign-off slack, hold at FF missed
+     - +56.4
+     - 0
+     - -4.3
+     - 0
+     -
+     - 5,232 um2 own cells, flat hold +5.2
+     - top-repair
+   * - the same, eq_ hold margin 15 ps
+     - (de49e48)
+     - top
+     - sign-off slack passed, own flat hold missed
+     - +54.8
+     - 0
+     - +7.7
+     - 0
+     -
+     - flat hold -6.4 at soft_valid
+     - top-repair
+   * - the same, port hold margin 15 ps
+     - (de49e48)
+     - top
+     - own flat setup missed
+     - -0.8 flat
+     -
+     - +7.2 flat
+     - 0
+     -
+     - soft_data[346]
+     - top-repair
