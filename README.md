@@ -104,10 +104,11 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the
 
 | command | does |
 |---|---|
-| `make ci` | the test command: cases current, the bump map current, model tests, sign-off of the design and bench with coverage and mutants, the tile's flow through placement with an equivalence proof of its placed netlist, early sign-off of both levels, the floorplan and scan target check, and the own checks' self-tests, in three lanes side by side with each step's time printed at the end (1,723 s at 9141ba8, `runs/ci-time.rst`) |
+| `make ci` | the test command: cases current, the bump map current, model tests, the tile bench, sign-off of the design and bench with coverage and mutants, the tile's flow through placement with an equivalence proof of its placed netlist, early sign-off of both levels, the floorplan and scan target check, and the own checks' self-tests, in three lanes side by side with each step's time printed at the end (1,723 s at 9141ba8, `runs/ci-time.rst`) |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on the tile and then the top with `--record`, and the own checks |
 | `make handoff` | the views of the tile and the block (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and corner that reads without the sign-off helper), the register map and the report, into `build/handoff/` |
-| `make release` | `make signoff`, then `make handoff` |
+| `make release` | both levels from a clean checkout, the sign-off command under the release bars (`--release`) on the tile and then the top, the own checks and the hand-off with its SDC check |
+| `make tile-bench`, `make mutant-proofs` | the tile bench at the tile's own ports; the proofs of the tile's surviving control mutants |
 | `make tile-handoff`, `make top-gds`, `make top-views` | one level's layout and views |
 | `make own-checks`, `make own-checks-report` | the own checks and their table |
 | `make top-size` | the top's cells by unit, from a synthesis with its units kept whole |
