@@ -9,7 +9,8 @@ interface notes (Longan-PPT interface).
 
 Every figure comes from the release run, one ``make signoff`` from a clean
 checkout of 01965c4 (sign-off of the tile and the top, and the own checks),
-unless it names another run.
+unless it names another run. Release 1.0 (de49e48) rebuilt the same layouts
+file for file, and its runs read the same figures.
 
 Outline and pins
 ----------------
@@ -219,7 +220,8 @@ Each file names the register and the commit it was measured on, and sets an
 early and a late arrival for each clock. Max delays add the late arrival and
 min delays the early one, which is how OpenSTA times a reference pin. The
 file propagates the clocks itself and must be read with the SPEF of its own
-corner. The figures of the release layouts (01965c4) are:
+corner. The figures of release 1.0 (de49e48), whose layouts are those of
+01965c4, are:
 
 .. list-table::
    :header-rows: 1
@@ -360,13 +362,18 @@ pattern inverted when it holds an odd number of flops. ``scan_en`` must be
 Not signed off
 --------------
 
-The block is not signed off. One item is open after the release run:
-
-- The tile's run is OPEN on its control-logic mutants alone (12 of 20
-  caught, 14 needed), so the top's check of its levels is OPEN too. Every
-  other check of both levels passes, and so do the own checks, flat timing
-  of both levels included. The eight surviving mutants each change a clock
-  gate's enable, which no port can show (``signoff/pending``).
+The block is not signed off. Under the release bars of release 1.0 the
+tile fails on its control-logic mutants alone (12 of 20 caught by the
+block's bench, 14 needed), and the top on its check of its levels, which
+follows from the tile. Every other check of both levels passes, and so do
+the own checks, flat timing of both levels included. The eight mutants that
+survive the block's bench each change a clock gate's enable. Four of them
+change the tile's outputs only while their valid is low or after a reset,
+which the block's ports never show, and the tile bench at the tile's own
+ports catches them. The other four change only values that the interface
+notes leave undefined, or values that are overwritten before any output
+uses them, or were not decided. The block's bench sees none of the eight
+at the block's ports, and no proof was made at the block level.
 
 Quadrant handling
 -----------------

@@ -4,12 +4,14 @@ Longan-PPT power and timing report
 Longan-PPT is an ASAP7 hard macro at 935 MHz with sixteen instances of
 ``longan_tile`` under the control top ``longan``. This report gathers its
 timing, power and implementation figures for the hand-off. The block is not
-signed off: the tile's sign-off is OPEN on its control-logic mutants (12 of
-20 caught, 14 needed), and the top's follows it. Every other check of both
-levels passes, and so does every own check.
+signed off. Under the release bars of release 1.0 (de49e48) the tile's
+sign-off fails on its control-logic mutants alone (12 of 20 caught by the
+block's bench, 14 needed), and the top's on its levels check, which follows
+it. Every other check of both levels passes, and so does every own check.
 
 Each figure names one of these runs. All were made on one build of both
-levels from a clean checkout of 01965c4.
+levels from a clean checkout of 01965c4. Release 1.0 rebuilt the same
+layouts file for file, and its runs read the same figures.
 
 .. list-table::
    :header-rows: 1

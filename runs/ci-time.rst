@@ -108,6 +108,26 @@ minutes, passed in 1,723 s:
    total                            0   1723    1723
    ci: 11 passed, 0 failed
 
+At e14d542 the checks lane gained the tile bench (15 s), and CI ran from a
+clean clone with an empty HOME while the release's sign-off of the top ran
+on the same machine::
+
+   step              threads  start s  end s  wall s  result
+   cases                   1        0     14      14  pass
+   function               13        0   1982    1982  pass
+   tile_place              1        0     85      85  pass
+   bump_map                1       14     14       0  pass
+   model_tests             1       14    121     107  pass
+   tile_proof              1       85    224     139  pass
+   tile_bench              1      121    136      15  pass
+   check_selftests         1      136    168      32  pass
+   top_synthesis           1      168    181      13  pass
+   early_top               1      181    440     259  pass
+   target_check            1      224    228       4  pass
+   early_tile              1      228    718     490  pass
+   total                            0   1982    1982
+   ci: 12 passed, 0 failed
+
 Open
 ----
 

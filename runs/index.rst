@@ -411,3 +411,14 @@ from a run of the present history.
      -
      - soft_data[346]
      - top-repair
+   * - CI from a clean clone, beside the release's top sign-off
+     - e14d542
+     - both
+     - CI, every step passed
+     -
+     -
+     -
+     -
+     -
+     - 1,982 s wall
+     - ci-time
