@@ -448,8 +448,8 @@ handoff: $(HANDOFF_FILES)
 
 # STANDALONE SDC
 # The hand-off SDC of each mode and corner holds, as figures, the clock
-# arrival that the project's constraints take from the sign-off helper, so
-# that it reads in a timer without that helper. The arrival is measured on
+# arrival that the project's constraints take from the sign-off command's procedures,
+# so that it reads in a timer without them. The arrival is measured on
 # the level's own views, one corner per session. The comment names the commit.
 HANDOFF_RUN ?= $(shell git rev-parse --short HEAD)
 HANDOFF_STA ?= sta -threads $(THREADS) -no_splash -exit
@@ -465,10 +465,10 @@ define handoff_sdc
 endef
 
 # Each level of the hand-off is timed from its own files in a clean session,
-# once with the project's constraints and the helper and once with the
+# once with the project's constraints and those procedures and once with the
 # standalone SDC, and every port group's worst slack must agree within 1 ps
 # at both corners. The self-test must see a moved arrival and a file that
-# still sources the helper fail.
+# still sources them fail.
 HANDOFF_CHECK = $(PYTHON) -B checks/handoff_sdc.py --handoff $(HANDOFF) --constraints constraints \
     --libs 'SS=$(call kit_libs,SS)' --libs 'FF=$(call kit_libs,FF)' --sta '$(HANDOFF_STA)'
 

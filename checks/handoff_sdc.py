@@ -46,7 +46,7 @@ def compare(label, reference, standalone):
     """Printed lines and the number of failures of one level, mode and corner."""
     lines = []
     failures = 0
-    for name, figures in (("helper", reference), ("standalone", standalone)):
+    for name, figures in (("sourced", reference), ("standalone", standalone)):
         if isinstance(figures, str):
             lines.append(f"FAIL {label} {name}: {figures}")
             failures += 1
@@ -55,7 +55,7 @@ def compare(label, reference, standalone):
     for key in sorted(set(reference) | set(standalone)):
         group, side = key
         if key not in reference or key not in standalone:
-            where = "helper" if key not in reference else "standalone"
+            where = "sourced" if key not in reference else "standalone"
             lines.append(f"FAIL {label} {group} {side} missing in the {where} session")
             failures += 1
             continue
@@ -82,8 +82,8 @@ def run_case(args, level, mode, corner, standalone_sdc, work):
     label = f"{level} {mode} {corner}"
     stem = work / f"{level}_{mode}_{corner}"
     jobs = {
-        "helper": dict(common, CHECK_SDC=str(args.constraints / f"{level}_{mode}.sdc"), CHECK_HELPER="1"),
-        "standalone": dict(common, CHECK_SDC=str(standalone_sdc), CHECK_HELPER="0"),
+        "sourced": dict(common, CHECK_SDC=str(args.constraints / f"{level}_{mode}.sdc"), CHECK_SOURCED="1"),
+        "standalone": dict(common, CHECK_SDC=str(standalone_sdc), CHECK_SOURCED="0"),
     }
     results = {}
     for name, env in jobs.items():
@@ -101,10 +101,10 @@ def run_all(args, cases):
         list(pool.map(lambda job: session(args.sta, args.script, job[0], job[2]), sessions))
     total = 0
     failed = []
-    print(f"{'':4} {'level mode corner':22} {'group':14} {'side':5} {'helper':>10} {'standalone':>10}")
+    print(f"{'':4} {'level mode corner':22} {'group':14} {'side':5} {'sourced':>10} {'standalone':>10}")
     for label, results in cases:
         figures = {name: read_figures(out) for name, (_, out, _) in results.items()}
-        lines, failures = compare(label, figures["helper"], figures["standalone"])
+        lines, failures = compare(label, figures["sourced"], figures["standalone"])
         for name, (_, out, log) in results.items():
             if isinstance(figures[name], str) and log.exists():
                 lines.extend("     " + line for line in log.read_text().splitlines()[-3:])
@@ -149,7 +149,7 @@ def main():
 
 def selftest(args):
     """The tile's functional file at the first corner, once with its late
-    clock arrival moved by 20 ps and once still sourcing the helper. Both
+    clock arrival moved by 20 ps and once still sourcing the sign-off procedures. Both
     must fail, the first on setup figures alone."""
     corner = next(iter(args.libs))
     level, mode = "longan_tile", "func"
@@ -169,7 +169,7 @@ def selftest(args):
     print("late arrival moved by 20 ps:")
     failed, _ = run_all(args, [run_case(args, level, mode, corner, moved_sdc, args.work / "moved")])
     caught_moved = bool(failed) and all(" setup " in line for line in failed)
-    print("constraints that source the helper:")
+    print("constraints that source the sign-off procedures:")
     failed, _ = run_all(args, [run_case(args, level, mode, corner, sourcing_sdc, args.work / "sourcing")])
     log = (args.work / "sourcing" / f"{level}_{mode}_{corner}_standalone.log").read_text()
     caught_sourcing = bool(failed) and "still sources a file" in log

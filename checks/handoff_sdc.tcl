@@ -1,11 +1,11 @@
 # STANDALONE FILE
-# A hand-off SDC must read without the sign-off helper, so it may source nothing
+# A hand-off SDC must read without the sign-off command's procedures, so it may source nothing
 set sdc $::env(CHECK_SDC)
-set helper $::env(CHECK_HELPER)
+set sourced $::env(CHECK_SOURCED)
 set source [open $sdc]
 set text [read $source]
 close $source
-if {!$helper && [regexp -line {^\s*[^#]*\msource\M.*$} $text line]} {
+if {!$sourced && [regexp -line {^\s*[^#]*\msource\M.*$} $text line]} {
     error "handoff_sdc: $sdc still sources a file: [string trim $line]"
 }
 
@@ -21,7 +21,7 @@ link_design $::env(CHECK_TOP)
 # are read twice around the parasitics, as the flow reads them. The hand-off
 # file is read once and must propagate the clocks itself.
 set spef $::env(CHECK_SPEF)
-if {$helper} {
+if {$sourced} {
     set clock_tree_built 1
     foreach pass {1 2} {
         read_sdc $sdc
@@ -32,7 +32,7 @@ if {$helper} {
     read_sdc $sdc
     read_spef $spef
     if {[llength [info commands at_mean_arrival]]} {
-        error "handoff_sdc: $sdc brought in the sign-off helper"
+        error "handoff_sdc: $sdc brought in the sign-off procedures"
     }
     foreach clock [all_clocks] {
         if {![$clock is_propagated]} { error "handoff_sdc: $sdc leaves [get_name $clock] ideal" }

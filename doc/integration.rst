@@ -209,9 +209,9 @@ to their pins, which keeps the wire to their first or last stage short.
 Reference arrival in the hand-off SDC
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Our own constraints take the reference register from a helper of our
+Our own constraints take the reference register from an SDC procedure of our
 sign-off command when they are read. It is the register whose clock arrival
-lies nearest the mean of its clock. A chip's timer has no such helper, so
+lies nearest the mean of its clock. A chip's timer has no such procedure, so
 the hand-off SDC states that register's arrival as figures, measured on the
 extracted wires of the same layout with one corner loaded at a time. There
 is one file per mode and corner (``longan_func_SS.sdc``,
@@ -263,7 +263,7 @@ corner. The figures of release 1.0 (de49e48), whose layouts are those of
      - 88.3, 103.8 ps
 
 ``make check-handoff-sdc`` times each level from the hand-off's own files in
-two clean OpenSTA sessions, one with our constraints and the helper and one
+two clean OpenSTA sessions, one with our constraints and that procedure and one
 with the hand-off SDC. The worst setup and hold slack of every port group
 must agree within 1 ps at SS and FF. TT is written but not checked.
 
