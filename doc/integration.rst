@@ -3,8 +3,8 @@ Integration notes
 
 Longan-PPT is delivered as a hard macro with its GDS, an abstract LEF, a
 Liberty view for each corner (SS, TT and FF), the netlist, parasitics for
-each corner and an SDC for each mode and corner. These notes cover what the chip must provide around
-it. The ports, the register map and the behaviour at them are in the
+each corner and an SDC for each mode and corner. These notes cover what the
+chip must provide around it. The ports, the register map and the behaviour at them are in the
 interface notes (Longan-PPT interface).
 
 Every figure comes from the release run, one ``make signoff`` from a clean

@@ -788,3 +788,12 @@ design review findings: the north bank's quadrant turn with the symmetric
 soft clamp (R18), and the window's absent terms with the fixed zero-offset
 enable (R19), at f13a865. The outline of the tile and the top is frozen as
 given under the floorplan.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit de49e48, built by ``make release`` from a clean
+checkout. It keeps the RTL of f13a865 and the frozen outline, and its
+layouts are those of 01965c4. Under the release bars the tile fails on its
+control-logic mutants and the top on its levels check, which follows from
+the tile, so the block is not signed off (runs record "Release 1.0").

@@ -422,3 +422,25 @@ from a run of the present history.
      -
      - 1,982 s wall
      - ci-time
+   * - release 1.0, make release from a clean checkout
+     - de49e48
+     - tile
+     - sign-off under the release bars, FAIL on control mutants alone
+     - +11.1
+     - 0
+     - +10.1
+     - 0
+     - router 0, DRC and LVS clean
+     - layouts identical to 01965c4, control mutants 12 of 20
+     - release-1.0
+   * - release 1.0, make release from a clean checkout
+     - de49e48
+     - top
+     - sign-off under the release bars, FAIL on levels alone
+     - +4.4
+     - 0
+     - +3.0
+     - 0
+     - router 0, DRC and LVS clean
+     - 436,925 cells, IR 1.99% and 2.01%, every own check and the hand-off SDC check passed
+     - release-1.0
