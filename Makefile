@@ -385,7 +385,6 @@ ci-lane-checks:
 	$(call ci_step,cases,1,check-cases)
 	$(call ci_step,bump_map,1,check-bumps)
 	$(call ci_step,model_tests,1,model-test)
-	$(call ci_step,tile_bench,1,tile-bench)
 	$(call ci_step,check_selftests,1,own-checks-selftest)
 	$(call ci_step,top_synthesis,1,$(CI)/top/synth.v)
 	$(call ci_step,early_top,1,ci-early-top)
@@ -405,15 +404,20 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$status -eq 0 -a $$failed -eq 0
 
-ci-function:
-	$(SIGNOFF) run signoff/longan.toml --only lock,design,bench,coverage,mutants --out $(CI)/function -j $(THREADS)
+# The tile has a bench of its own, which replays traces recorded from the
+# block's bench, so both levels' function checks run here.
+ci-function: tile-traces
+	status=0; \
+	$(SIGNOFF) run signoff/longan.toml --only lock,design,bench,coverage,mutants --out $(CI)/function -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/longan_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/function_tile -j $(THREADS) || status=1; \
+	exit $$status
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on the tile and
 # then the top, and the own checks. A failure here is the next work.
 # Each part runs even when one before it fails, so that one run gives
 # every verdict, and the target fails if any part failed.
-signoff: tile-handoff top-gds top-spef
+signoff: tile-handoff top-gds top-spef tile-traces
 	status=0; \
 	$(SIGNOFF) run --record signoff/longan_tile.toml || status=1; \
 	$(SIGNOFF) run --record signoff/longan.toml || status=1; \
@@ -489,7 +493,7 @@ check-handoff-sdc-selftest:
 # runs/signoff.csv, which a release cannot write. The hand-off is built from
 # the same layouts whatever the verdicts, and the target fails if any part
 # failed.
-release: tile-handoff top-gds top-spef
+release: tile-handoff top-gds top-spef tile-traces
 	status=0; \
 	$(MAKE) -k -j3 release-tile own-checks release-handoff || status=1; \
 	$(SIGNOFF) run --release signoff/longan.toml || status=1; \

@@ -26,42 +26,29 @@
   "sync": true
  },
  "bench": {
-  "top": "longan_tb",
+  "top": "tile_tb",
   "files": [
-   "rtl/lgn_sync.sv",
-   "rtl/ctrl_reduce.sv",
-   "rtl/ctrl_matrix.sv",
-   "rtl/ctrl_phase.sv",
-   "rtl/ctrl_sincos.sv",
-   "rtl/ctrl_broadcast.sv",
-   "rtl/port_in_bank.sv",
-   "rtl/port_out_bank.sv",
-   "rtl/port_win_wrap.sv",
-   "rtl/cfg_regs.sv",
-   "rtl/cfg_bridge.sv",
-   "rtl/longan.sv",
-   "tb/longan_tb.sv"
+   "tb/tile_tb.sv"
   ],
   "inc": [],
   "data": [
-   "tests/cases"
+   "build/tile_traces"
   ],
   "seconds": 10,
   "timescale": "1ns/1ps",
-  "instance": "dut.u_tile_0",
   "plusargs": [
    "+test=workload",
    "+test=half",
    "+test=idle",
    "+test=gaps",
    "+test=core_reset",
-   "+test=cfg_reset",
-   "+test=regs",
+   "+test=cfg_reset+regs",
    "+test=masks",
    "+test=saturation",
    "+test=quadrant",
-   "+test=offset",
-   "+test=zeros"
+   "+test=offset+zeros",
+   "+test=rules +seed=1",
+   "+test=rules +seed=2"
   ]
  },
  "spec": "doc/plan.rst",
@@ -76,7 +63,7 @@
  },
  "goal": {
   "figure": "bench_symbols_per_cycle",
-  "claimed": 16.0
+  "claimed": 1.0
  },
  "lineage": {
   "kind": "own",

@@ -39,13 +39,3 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # The tile is fed over its M5 straps, which the top's M6 straps cross
 [power]
 mode = "func"
-
-# TILE BENCH
-# Control mutants of the tile's clock-gate enables change the tile's ports
-# only while a valid is low or after a reset, which the block's ports never
-# show, so the tile also runs a bench at its own ports.
-[[extra_bench]]
-top = "tile_tb"
-files = ["tb/tile_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=2", "+test=reset +seed=1", "+test=reset +seed=2"]

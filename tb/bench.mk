@@ -33,10 +33,32 @@ bench-one: $(BENCH_BIN)
 	  grep -v '^- ' $(BENCH_DIR)/$(TEST).log; \
 	  $(call bench_verdict,$(BENCH_DIR)/$(TEST).log)
 
+# TILE TRACES
+# The tile's own bench replays what the block's bench gave single tiles, with
+# the outputs that the tile model expects. The inputs are recorded from the
+# block's bench on the RTL, the outputs come from model/tile.py alone. Tile 0
+# updates the gradients under the default lane mask and tile 15 does not, and
+# both take one neighbour pair across the block's wrap. The workload replays
+# tile 0 alone, since its power stands for every tile's.
+TILE_TRACE_DIR      := $(BUILD)/tile_traces
+TILE_TRACE_TILES    := 0 15
+TILE_WORKLOAD_TILES := 0
+TILE_TRACE_SOURCES  := model/tile.py model/tile_traces.py model/arith.py rtl/lgn_pkg.sv
+
+$(TILE_TRACE_DIR)/%/len.hex: $(BUILD)/checks/record/%/ports.txt $(TILE_TRACE_SOURCES)
+	$(PYTHON) model/tile_traces.py --records $(BUILD)/checks/record --test $* \
+	    --tiles $(if $(filter workload,$*),$(TILE_WORKLOAD_TILES),$(TILE_TRACE_TILES)) --out $(@D)
+
+TILE_TRACES := $(foreach test,$(BENCH_TESTS),$(TILE_TRACE_DIR)/$(test)/len.hex)
+
+tile-traces: $(TILE_TRACES)
+
 # TILE TESTBENCH
 # The tile alone at its own ports, on the RTL and on each mutated copy that the
-# mutant proofs leave in build/mutant_proofs. Every copy must fail a run.
-TILE_BENCH_RUNS  := test=traffic,seed=1 test=traffic,seed=2 test=reset,seed=1 test=reset,seed=2
+# mutant proofs leave in build/mutant_proofs. Every copy must fail a run. The
+# runs are those of the tile's sign-off configuration.
+TILE_BENCH_RUNS  := test=workload test=half test=idle test=gaps test=core_reset test=cfg_reset+regs \
+                    test=masks test=saturation test=quadrant test=offset+zeros test=rules,seed=1 test=rules,seed=2
 TILE_BENCH_DIR   := build/tile_bench
 TILE_RTL_FILES   := lgn_pkg.sv lgn_clock_gate.sv lgn_isolate.sv tile_mix.sv tile_rotate.sv \
                     tile_search.sv tile_window.sv tile_decide.sv tile_error.sv longan_tile.sv
@@ -58,13 +80,13 @@ tile_bench_runs = failed=0; \
 	done; \
 	test $$failed -eq 0
 
-.PHONY: tile-bench tile-bench-mutants
+.PHONY: tile-traces tile-bench tile-bench-mutants
 
-tile-bench:
+tile-bench: $(TILE_TRACES)
 	@$(call tile_bench_build,rtl,$(TILE_BENCH_DIR)/rtl) || { tail -20 $(TILE_BENCH_DIR)/rtl/build.log; exit 1; }
 	@$(call tile_bench_runs,$(TILE_BENCH_DIR)/rtl)
 
-tile-bench-mutants:
+tile-bench-mutants: $(TILE_TRACES)
 	@copies=$$(ls -d $(TILE_MUTANTS_DIR)/*/rtl 2>/dev/null | sed 's,/rtl$$,,'); \
 	test -n "$$copies" || { echo "no mutated copies in $(TILE_MUTANTS_DIR)"; exit 1; }; \
 	survivors=0; \
