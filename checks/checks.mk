@@ -21,8 +21,7 @@ TOP_NETLIST  := $(TOP)/final.v
 TOP_PLACED   := $(TOP)/6_detail_place
 TILE_NAMES   := $(foreach tile,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,u_tile_$(tile))
 
-# The top's parasitics are extracted before its ECO. Nets that the ECO
-# changed are then left without parasitics, and the timing checks count them.
+# The top's parasitics are extracted from its final database, after the ECO
 TOP_SPEF_SS  := $(TOP)/spef/final_SS.spef
 TOP_SPEF_TT  := $(TOP)/spef/final_TT.spef
 TOP_SPEF_FF  := $(TOP)/spef/final_FF.spef
@@ -43,11 +42,8 @@ MAX_BANK_SPREAD_PS  := 25
 
 # Our own allowances, which no target gives. The mean insertion delay is held
 # within the hold uncertainty of 595 ps, which is what integration can absorb
-# against the demapper's clock. Unused outputs of adder cells drive no wire
-# and so have no parasitics (13 in the tile).
+# against the demapper's clock.
 LATENCY_TOLERANCE_PS := 10
-MAX_UNANNOTATED_TILE := 20
-MAX_UNANNOTATED_FLAT := 400
 
 TILE_CHECKS := scan_shift_tile clock_gating_tile threshold_share_tile utilization_tile clock_tile \
     isolation_tile power_ratio_tile
@@ -158,16 +154,19 @@ check-channels-top:
 # CLOCK TREE AND FLAT TIMING
 # The tile's own tree at the slow corner. Across both levels once the top is
 # routed, with each tile's parasitics read under its instance path.
+# A driver without parasitics passes only when its net has no load (the
+# unused carry of an adder). One with a load fails, because its net would
+# be timed with no wire delay.
 LEVEL_TIMING = $(CHECK_PYTHON) checks/level_timing.py --layout-command '$(CHECK_LAYOUT)' --script checks/level_timing.tcl
 FLAT_LEVELS  = --top longan --netlist $(TOP_NETLIST) --netlist $(TILE_NETLIST) \
-    $(addprefix --block-instance ,$(TILE_NAMES)) --max-unannotated $(MAX_UNANNOTATED_FLAT)
+    $(addprefix --block-instance ,$(TILE_NAMES))
 
 check-clock-tile:
 	@rm -f $(CHECKS)/clock_tile.json
 	$(LEVEL_TIMING) clock --name clock_tile --top longan_tile --netlist $(TILE_NETLIST) \
 	    --mode func=$(TILE_SDC) --libs 'slow=$(SLOW_LIBS)' --spef slow=$(TILE_SPEF_SS) \
 	    --max-latency-ps $(MAX_TILE_LATENCY_PS) --max-skew-ps $(MAX_TILE_SKEW_PS) \
-	    --max-unannotated $(MAX_UNANNOTATED_TILE) --work $(CHECKS)/clock_tile --out $(CHECKS)/clock_tile.json
+	    --work $(CHECKS)/clock_tile --out $(CHECKS)/clock_tile.json
 
 check-clock-top:
 	@rm -f $(CHECKS)/clock_top.json
@@ -288,8 +287,16 @@ define expect_failure
 	@echo "selftest $(1): caught"
 endef
 
+# $(call only_failure,NAME,FIGURE)
+# Fails the selftest when any other figure than FIGURE failed as well
+define only_failure
+	@! grep '^FAIL ' $(SELFTEST)/$(1).txt | grep -v ' [a-z_]*$(2) ' \
+	    || { echo "selftest $(1): a figure besides $(2) failed"; exit 1; }
+endef
+
 FIXTURE_NETLIST := tests/fixtures/netlist_faults.v
 TIMING_FIXTURE  := --netlist tests/fixtures/timing_skewed.v --mode func=tests/fixtures/timing_skewed.sdc
+ANNOTATION_FIXTURE := --netlist tests/fixtures/timing_unannotated.v --mode func=tests/fixtures/timing_unannotated.sdc
 
 selftest-scan-shift:
 	@mkdir -p $(SELFTEST)
@@ -316,10 +323,14 @@ selftest-channels:
 	$(call expect_failure,channels,$(CHECK_PYTHON) checks/floorplan_figures.py channels --def tests/fixtures/channels_wide.def --lef tests/fixtures/tile_outline.lef --cell longan_tile --count 16 --max-um $(MAX_CHANNEL_UM),channels_top channel_max_um)
 
 selftest-clock:
-	$(call expect_failure,clock,$(LEVEL_TIMING) clock --name clock_fixture --top skew_block $(TIMING_FIXTURE) --libs 'slow=$(SLOW_LIBS)' --spef slow=tests/fixtures/timing_skewed.spef --max-latency-ps $(MAX_TILE_LATENCY_PS) --max-skew-ps $(MAX_TILE_SKEW_PS) --max-unannotated 100 --work $(SELFTEST)/clock,clock_fixture skew_ps)
+	$(call expect_failure,clock,$(LEVEL_TIMING) clock --name clock_fixture --top skew_block $(TIMING_FIXTURE) --libs 'slow=$(SLOW_LIBS)' --spef slow=tests/fixtures/timing_skewed.spef --max-latency-ps $(MAX_TILE_LATENCY_PS) --max-skew-ps $(MAX_TILE_SKEW_PS) --work $(SELFTEST)/clock,clock_fixture skew_ps)
+	$(call expect_failure,clock_unannotated,$(LEVEL_TIMING) clock --name clock_fixture --top unannotated_block $(ANNOTATION_FIXTURE) --libs 'slow=$(SLOW_LIBS)' --spef slow=tests/fixtures/timing_unannotated_block.spef --max-latency-ps $(MAX_TILE_LATENCY_PS) --max-skew-ps $(MAX_TILE_SKEW_PS) --work $(SELFTEST)/clock_unannotated,clock_fixture unannotated_loaded_drivers)
+	$(call only_failure,clock_unannotated,unannotated_loaded_drivers)
 
 selftest-flat-timing:
-	$(call expect_failure,flat_timing,$(LEVEL_TIMING) flat --name flat_fixture --top skew_top $(TIMING_FIXTURE) --libs 'slow=$(SLOW_LIBS)' --libs 'fast=$(FAST_LIBS)' --spef slow=tests/fixtures/timing_skewed.spef --spef fast=tests/fixtures/timing_skewed.spef --block-instance u_block_0 --block-instance u_block_1 --block-spef slow=tests/fixtures/timing_skewed.spef --block-spef fast=tests/fixtures/timing_skewed.spef --max-unannotated 100 --work $(SELFTEST)/flat,flat_fixture func_slow_setup_wns_ps)
+	$(call expect_failure,flat_timing,$(LEVEL_TIMING) flat --name flat_fixture --top skew_top $(TIMING_FIXTURE) --libs 'slow=$(SLOW_LIBS)' --libs 'fast=$(FAST_LIBS)' --spef slow=tests/fixtures/timing_skewed.spef --spef fast=tests/fixtures/timing_skewed.spef --block-instance u_block_0 --block-instance u_block_1 --block-spef slow=tests/fixtures/timing_skewed.spef --block-spef fast=tests/fixtures/timing_skewed.spef --work $(SELFTEST)/flat,flat_fixture func_slow_setup_wns_ps)
+	$(call expect_failure,flat_timing_unannotated,$(LEVEL_TIMING) flat --name flat_fixture --top unannotated_top $(ANNOTATION_FIXTURE) --libs 'slow=$(SLOW_LIBS)' --libs 'fast=$(FAST_LIBS)' --spef slow=tests/fixtures/timing_unannotated_top.spef --spef fast=tests/fixtures/timing_unannotated_top.spef --block-instance u_block_0 --block-instance u_block_1 --block-spef slow=tests/fixtures/timing_unannotated_block.spef --block-spef fast=tests/fixtures/timing_unannotated_block.spef --work $(SELFTEST)/flat_unannotated,flat_fixture func_slow_unannotated_loaded_drivers)
+	$(call only_failure,flat_timing_unannotated,unannotated_loaded_drivers)
 
 selftest-isolation:
 	$(call expect_failure,isolation,$(CHECK_PYTHON) checks/isolation.py $(CHECK_LIBS) --netlist tests/fixtures/isolation_leak.v --top fixture_lane --units lane --lane-activity tests/fixtures/isolation_leak.saif --work $(SELFTEST)/isolation,isolation_tile error_unit_toggles)

@@ -11,6 +11,9 @@ import sys
 import result
 
 
+SHOWN_DRIVERS = 5
+
+
 class TimingError(Exception):
     pass
 
@@ -18,7 +21,7 @@ class TimingError(Exception):
 def session(arguments, mode, corner):
     folder = os.path.join(arguments.work, f"{mode}_{corner}")
     os.makedirs(folder, exist_ok=True)
-    for name in ("slack.txt", "latency.tsv", "parasitics.txt", "groups.txt"):
+    for name in ("slack.txt", "latency.tsv", "parasitics.txt", "unannotated.tsv", "groups.txt"):
         if os.path.exists(os.path.join(folder, name)):
             os.remove(os.path.join(folder, name))
     sdc = arguments.sdc[mode]
@@ -47,10 +50,22 @@ def session(arguments, mode, corner):
     if len(slack) != 4:
         raise TimingError(f"{folder}/slack.txt holds {sorted(slack)}")
     with open(os.path.join(folder, "parasitics.txt")) as handle:
-        counts = re.findall(r"Found (\d+) (?:partially )?unannotated drivers", handle.read())
+        counts = re.findall(r"^Found (\d+) (?:partially )?unannotated drivers", handle.read(), re.MULTILINE)
     if len(counts) != 2:
         raise TimingError(f"{folder}/parasitics.txt does not give the unannotated drivers")
-    slack["unannotated_drivers"] = sum(int(count) for count in counts)
+    drivers = []
+    with open(os.path.join(folder, "unannotated.tsv")) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3 or not fields[0] or not fields[1] or not fields[2].isdigit():
+                raise TimingError(f"{folder}/unannotated.tsv line {number}: '{line.rstrip()}'")
+            drivers.append((fields[0], fields[1], int(fields[2])))
+    if len(drivers) != sum(int(count) for count in counts):
+        raise TimingError(f"{folder}/unannotated.tsv lists {len(drivers)} drivers, the report "
+                          f"{' + '.join(counts)}")
+    loaded = [driver for driver in drivers if driver[2] > 0]
+    slack["unannotated_unloaded_drivers"] = len(drivers) - len(loaded)
+    slack["unannotated_loaded_drivers"] = len(loaded)
     arrivals = {}
     with open(os.path.join(folder, "latency.tsv")) as handle:
         for line in handle:
@@ -60,13 +75,20 @@ def session(arguments, mode, corner):
             arrivals.setdefault(clock, {})[pin] = float(value)
     if not arrivals:
         raise TimingError(f"no register clock pin in {folder}/latency.tsv")
-    return slack, arrivals
+    return slack, arrivals, loaded
 
 
-def unannotated(slack, arguments, prefix=""):
-    count = slack["unannotated_drivers"]
-    return (f"{prefix}unannotated_drivers", count, "", f"<= {arguments.max_unannotated}",
-            count <= arguments.max_unannotated)
+def unannotated(slack, loaded, label=""):
+    prefix = f"{label}_" if label else ""
+    figures = [(f"{prefix}unannotated_unloaded_drivers", slack["unannotated_unloaded_drivers"], "",
+                "information", True),
+               (f"{prefix}unannotated_loaded_drivers", len(loaded), "", "<= 0", not loaded)]
+    where = f"{label}: " if label else ""
+    notes = [f"{where}loaded driver without parasitics {pin} (net {net}, loads {loads})"
+             for pin, net, loads in loaded[:SHOWN_DRIVERS]]
+    if len(loaded) > SHOWN_DRIVERS:
+        notes.append(f"{where}{len(loaded) - SHOWN_DRIVERS} more loaded drivers without parasitics")
+    return figures, notes
 
 
 def spread(values):
@@ -77,7 +99,7 @@ def spread(values):
 def clock(arguments):
     mode = arguments.modes[0]
     corner = arguments.corners[0]
-    slack, arrivals = session(arguments, mode, corner)
+    slack, arrivals, loaded = session(arguments, mode, corner)
     if arguments.clock not in arrivals:
         raise TimingError(f"no register on clock {arguments.clock}")
     latency = arrivals[arguments.clock]
@@ -93,9 +115,10 @@ def clock(arguments):
                         abs(error) <= arguments.latency_tolerance_ps))
     figures.append(("skew_ps", round(high - low, 1), "ps", f"<= {arguments.max_skew_ps}",
                     high - low <= arguments.max_skew_ps))
-    figures.append(unannotated(slack, arguments))
-    notes = [f"{len(latency)} registers on {arguments.clock} in {mode} at {corner}, without derates: "
-             f"mean {mean:.1f} ps, {low:.1f} to {high:.1f} ps"]
+    rows, notes = unannotated(slack, loaded)
+    figures += rows
+    notes.insert(0, f"{len(latency)} registers on {arguments.clock} in {mode} at {corner}, without derates: "
+                    f"mean {mean:.1f} ps, {low:.1f} to {high:.1f} ps")
     for entry in arguments.bank:
         name, prefix = entry.split("=", 1)
         members = [value for pin, value in latency.items() if pin.startswith(prefix)]
@@ -115,12 +138,15 @@ def flat(arguments):
     details = {}
     for mode in arguments.modes:
         for corner in arguments.corners:
-            slack, arrivals = session(arguments, mode, corner)
+            slack, arrivals, loaded = session(arguments, mode, corner)
             label = f"{mode}_{corner}"
             details[label] = slack
             with open(os.path.join(arguments.work, label, "groups.txt")) as handle:
                 details[label]["worst_paths"] = [line.split() for line in handle if line.strip()]
-            figures.append(unannotated(slack, arguments, f"{label}_"))
+            details[label]["loaded_unannotated"] = [list(driver) for driver in loaded[:SHOWN_DRIVERS]]
+            rows, driver_notes = unannotated(slack, loaded, label)
+            figures += rows
+            notes += driver_notes
             for check in ("setup", "hold"):
                 wns = slack[f"{check}_wns_ps"]
                 figures.append((f"{label}_{check}_wns_ps", round(wns, 1), "ps", ">= 0", wns >= 0))
@@ -163,7 +189,6 @@ def main():
     parser.add_argument("--max-skew-ps", type=float, default=float("inf"))
     parser.add_argument("--bank", action="append", default=[], help="NAME=INSTANCE PREFIX")
     parser.add_argument("--max-bank-spread-ps", type=float, default=float("inf"))
-    parser.add_argument("--max-unannotated", type=int, default=0, help="drivers without parasitics")
     parser.add_argument("--work", required=True)
     parser.add_argument("--out")
     arguments = parser.parse_args()

@@ -30,7 +30,41 @@ set clock_tree_built 1
 read_constraints_and_parasitics
 read_constraints_and_parasitics
 
-report_parasitic_annotation > $::env(CHECK_OUT_DIR)/parasitics.txt
+# DRIVERS WITHOUT PARASITICS
+# Each driver in the report, with its net and the loads on that net across
+# the hierarchy. A pin that cannot be found is written as unresolved.
+report_parasitic_annotation -report_unannotated > $::env(CHECK_OUT_DIR)/parasitics.txt
+set report [open $::env(CHECK_OUT_DIR)/parasitics.txt]
+set out [open $::env(CHECK_OUT_DIR)/unannotated.tsv w]
+foreach line [split [read $report] "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] && [llength [get_ports -quiet $name]] == 1} {
+        set pin [sta::get_port_pin [get_ports $name]]
+    }
+    if {[llength $pin] != 1} {
+        puts $out "$name\t-\tunresolved"
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || $net eq "NULL"} {
+        puts $out "[get_full_name $pin]\t-\t0"
+        continue
+    }
+    set loads 0
+    set connected [$net connected_pin_iterator]
+    while {[$connected has_next]} {
+        set other [$connected next]
+        if {$other ne $pin && [$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+            incr loads
+        }
+    }
+    $connected finish
+    puts $out "[get_full_name $pin]\t[get_full_name $net]\t$loads"
+}
+close $report
+close $out
 
 # SLACK
 set out [open $::env(CHECK_OUT_DIR)/slack.txt w]

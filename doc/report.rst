@@ -78,7 +78,12 @@ Flat
 
 Both levels' routed netlists are timed together, each tile with its own
 parasitics under its instance path (own flat timing check). 166 drivers have
-no parasitics, within the check's allowance of 400.
+no parasitics. Each is the carry output of a full adder that drives nothing
+(10 in each tile and 6 in the top), and the check fails on any driver
+without parasitics that has a load (checks of 5ab5f20's working tree on the
+release build). The timing tool's report was seen to leave out a loaded
+driver whose block-side wire is missing while the top's wire from the block
+pin reaches the load, so a missing wire there can go uncounted.
 
 .. list-table::
    :header-rows: 1
