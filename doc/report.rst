@@ -403,6 +403,29 @@ purpose, because the chip drives those pins from its own tree. With that
 driver set on the view's pins (second column) every figure comes within
 1 ps of flat timing.
 
+Scope of the sign-off checks
+----------------------------
+
+The sign-off command prints what its checks leave out, and the figures above
+stand within these limits. The tile's notes are from its run inside
+``make signoff`` at 4381e93, the top's from its runs on the same layouts.
+
+- DRC runs the kit's deck on windows that a seed draws, not on the whole
+  die: 36 of the tile's 98 windows and 404 of the top's 2,016 at the
+  default draw. Markers in the rules that stock blocks also break (8 rules
+  in the tile, 14 in the top) are not judged. Further draws are recorded
+  in the runs (DRC windows by seed).
+- LVS has no device extraction on ASAP7. The GDS's metal and vias are
+  traced to the cells' pins, for shorts and opens, and at the top the tile
+  is traced to its pins and not looked into.
+- The RTL comparison runs with ``scan_en`` = 0 only, and the scan outputs
+  are not compared. 1,101 of the tile's 13,717 compare points
+  (``u_error.ey_12`` and others) and 483 of the top's 22,139
+  (``u_matrix.correction`` and others) rest on 64 random runs of 20,000
+  cycles, not on a proof.
+- Power takes its activity from a simulation without cell delays, so glitch
+  power is left out.
+
 Not run
 -------
 

@@ -201,35 +201,115 @@ logic, with the same eight control survivors as before.
 Tile bench at the tile's own ports
 ----------------------------------
 
-The interface notes (tile ports) state two rules for a tile's outputs: a
-data output changes only together with its valid outside reset, and a reset
-of at least 20 cycles with the inputs held leaves every output at a value
-that those inputs alone decide. ``tb/tile_tb.sv`` tests them on one tile at
-its own ports (``make tile-bench``). It drives random symbols at full rate,
-half rate, with random gaps and long idle spells, coefficient sets, phase
-masks, gradient enables and neighbour vectors that change at random, also in
-gaps, and resets of 1 to 30 cycles in mid-traffic. On every edge it checks
-the first rule for ``out_data``, every field of ``win_out`` and
-``win_out_early`` and the five gradients, the valid latencies of the
-specification's pipeline table (6, 7, 13 and 14 edges), and that ``win_out``
-repeats ``win_out_early`` one edge later. For the second rule it holds one
-input pattern through resets of 21 to 40 cycles, once after power-up and
-three times after traffic, and compares every output for 24 cycles after
-each. It has four runs (``traffic`` and ``reset``, seeds 1 and 2), which
-take about 0.2 s in Verilator.
+The tile is signed off as a hard macro by a bench of its own,
+``tb/tile_tb.sv``, which drives the tile alone at its ports. The block's
+bench stays the top's bench, with all twelve runs, and it still tests the
+sixteen tiles in place.
 
-The bench answers the tile's surviving control mutants, each of which the
-equivalence checker shows to change a tile output (runs record "Control
-mutants of the tile by equivalence proof"). On the RTL it passes in
-Verilator (seeds 1 to 8) and in the simulator (seeds 1 to 4). On the mutated
-copies it catches 93, 99, 100 and 110 and passes 94, 102, 104 and 107,
-whose changes either reach only values that the specification leaves
-undefined or are overwritten before any output uses them.
-``make tile-bench-mutants`` runs it on every copy and fails while any copy
-passes, so it fails today on those four, and it was also seen to fail on an
-unmutated copy.
+Traces. The block's bench is run on the RTL with a recorder on the ports of
+every tile (``checks/tile_recorder.sv``, the same records that the own power
+and isolation checks replay). ``model/tile_traces.py`` takes the inputs of
+tiles 0 and 15 from each of the twelve runs and writes, for each line, the
+outputs that the tile model (``model/tile.py``) expects. The tile model is
+built on the reference model's arithmetic (``model/arith.py``) and on the
+pipeline table of the specification: it takes a symbol at edge 0, shows its
+distance vector on ``win_out_early`` after edge 6 and on ``win_out`` after
+edge 7, reads the neighbours' vectors from the pins at edge 8, applies the
+window rules (absent terms, fallback to the terms equal to the own one), and
+shows the soft symbol after edge 13 and the gradients after edge 14. A
+reset edge drops every symbol in flight. It never reads the RTL's recorded
+outputs. Tile 0 updates gradients under the default lane mask and tile 15
+does not, and both take one neighbour pair across the block's wrap. The
+traces are build products (``make tile-traces``, about 45 s), not committed
+files. Bits that are still unknown before the top's reset registers load are
+driven as 0.
 
-The bench is an extra bench of the tile's sign-off configuration, so the
-sign-off command counts it for coverage and mutants in ordinary runs (control
-mutants 16 of 20, lines and branches 100%), but not at a release, where the
-tile's bench is the block's bench alone.
+Checks. At every falling edge the bench applies a line's inputs and compares
+the outputs of the same line with the model's, from the first reset edge on:
+the valid bits of ``win_out_early`` and ``win_out``, ``out_valid`` and
+``grad_valid`` in every cycle, and each distance field, ``out_data`` and the
+five gradients in every cycle in which their valid is high. On every edge it
+also checks the two output rules of the interface notes (tile ports): outside
+reset a data output changes only together with its valid, and ``win_out``
+repeats ``win_out_early`` one edge later. The ``rules`` runs keep the
+earlier random tests of these rules: random symbols at full rate, half rate,
+with gaps and idle spells, coefficients, masks, gradient enables and
+neighbour vectors that change at random, resets of 1 to 30 cycles in
+mid-traffic, and then one input pattern held through resets of 21 to 40
+cycles, once after power-up and three times after traffic, with every output
+compared for 24 cycles after each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+     - symbols compared
+   * - ``workload``
+     - tile 0 of the block's ``workload``, full load; gives the tile's power and ``FIGURE symbols_per_cycle 1``
+     - 2,471
+   * - ``half``, ``idle``, ``gaps``, ``core_reset``, ``masks``, ``saturation``, ``quadrant``
+     - tiles 0 and 15 of the block's run of the same name
+     - 396 to 4,942
+   * - ``cfg_reset+regs``, ``offset+zeros``
+     - tiles 0 and 15 of two block runs, one after the other
+     - 9,884
+   * - ``rules``, seeds 1 and 2
+     - the random tests of the output rules
+     - none (rules only)
+
+The twelve runs take about 3 s together in Verilator. A trace line changed
+in one gradient bit made the ``workload`` run fail with
+``workload tile 0 line 1000: gradients ffc6ffa2ffc8ffb3fb40, model
+ffc6ffa2ffc8ffb3fb60``.
+
+Mutants. The sign-off command's function checks of the tile with this bench
+alone (``--only design,bench,coverage,mutants`` at 5ab5f20, run "Tile bench
+at its own ports") gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - block's bench in place (release 1.0)
+     - tile's own bench
+   * - mutants, all modules
+     - 28 of 30
+     - 29 of 30 (bar 26)
+   * - mutants, control logic
+     - 12 of 20
+     - 16 of 20 (bar 14)
+   * - lines, branches
+     - 100%, 100%
+     - 100%, 100%
+
+The control survivors are 94, 102, 104 and 107, each a reset term of a clock
+gate's enable. Mutant 94 keeps the candidate gate of phase 8 open in every
+cycle, which changes a candidate only while its phase is disabled, where the
+distance field is undefined. 102, 104 and 107 change registers that are
+loaded again before any output uses them (by reading of the RTL). The
+equivalence checker gave no answer for 102 and 107 at the tile in 1,200 s
+(runs record "Control mutants of the tile by equivalence proof"). The one
+survivor of the draw over all modules, 5, drops the reset term of the gate
+of the matrix outputs, so those registers keep their value through a reset.
+The phase search isolates its input while the carried phase enables are
+clear, as they are in reset and until the next valid symbol, which loads the
+matrix outputs two edges before the search reads them, so no output sees the
+held value (by reading of the RTL). ``make tile-bench-mutants`` runs the bench on the
+mutated copies that the proofs leave: it catches 93, 99, 100 and 110 and
+fails because 94, 102, 104 and 107 pass.
+
+Which bench tests what:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - what it shows
+   * - ``longan_tile``
+     - ``tb/tile_tb.sv``, the tile at its ports
+     - the tile bit for bit against the tile model in the traffic of every block run, the output rules, the tile's throughput and its power in the sign-off
+   * - ``longan``
+     - ``tb/longan_tb.sv``, the block at its ports
+     - the block bit for bit against the reference model, the register port, resets, the loop, and the block's power, in which each tile counts with its own run's power

@@ -17,10 +17,8 @@ longan,setup_slack_ns,0.004433
 longan,synth_cells,18083
 longan,timed_endpoints,36490
 longan,wire_length_um,2.01804e+06
-longan_tile,bench_cycles,2500
-longan_tile,bench_steady_from_ns,31.6
-longan_tile,bench_steady_to_ns,2675.5
-longan_tile,bench_symbols_per_cycle,16
+longan_tile,bench_cycles,2499
+longan_tile,bench_symbols_per_cycle,1
 longan_tile,cell_area_um2,4455.05
 longan_tile,core_area_um2,7759.83
 longan_tile,die_area_um2,8172.26
@@ -28,7 +26,7 @@ longan_tile,excepted_endpoints,0
 longan_tile,exceptions,2
 longan_tile,hold_slack_ns,0.01013
 longan_tile,period_ns,1.07
-longan_tile,power_mw,21.9791
+longan_tile,power_mw,21.9288
 longan_tile,setup_slack_ns,0.011053
 longan_tile,synth_cells,26187
 longan_tile,timed_endpoints,18698
