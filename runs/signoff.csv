@@ -12,7 +12,7 @@ longan,exceptions,18
 longan,hold_slack_ns,0.003032
 longan,max_delays_ns,1
 longan,period_ns,1.07
-longan,power_mw,383.247
+longan,power_mw,382.442
 longan,setup_slack_ns,0.004433
 longan,synth_cells,18083
 longan,timed_endpoints,36490
