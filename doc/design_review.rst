@@ -142,4 +142,4 @@ with the reason.
      - Release 1.0 (de49e48) fails the tile under the release bars on its control mutants alone: 12 of 20 caught, 14 needed. The tile was tested where it stands, by the block's bench, whose ports never show what the tile's clock-gate enables do while a valid is low or right after a reset. The bench at the tile's own ports that shows four of those changes counted only as an extra bench, which a release does not count.
      - The tile's sign-off bench is a bench of the tile at its own ports. It replays, cycle by cycle, the inputs that the block's bench gave tiles 0 and 15 in every one of its twelve runs, compares every output in every cycle in which its valid is high with a tile model built on the reference model's arithmetic, and keeps the runs of the output rules. The block's bench stays the top's bench. RTL, layouts and limits are unchanged.
      - Tile function checks with the tile's bench alone: control mutants 16 of 20, all 29 of 30, lines and branches 100%; release 1.1.
-     - closed: tile function checks at 5ab5f20 (run "Tile bench at its own ports"); release verdict in run "Release 1.1"
+     - closed: the tile gives SIGNOFF PASS under the release bars in release 1.1 (1690559, run "Release 1.1"), with control mutants 16 of 20 by its own bench (run "Tile bench at its own ports")

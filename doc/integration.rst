@@ -9,8 +9,9 @@ interface notes (Longan-PPT interface).
 
 Every figure comes from the release run, one ``make signoff`` from a clean
 checkout of 01965c4 (sign-off of the tile and the top, and the own checks),
-unless it names another run. Release 1.0 (de49e48) rebuilt the same layouts
-file for file, and its runs read the same figures.
+unless it names another run. Releases 1.0 (de49e48) and 1.1 (1690559)
+rebuilt the same layouts, and their runs read the same timing and layout
+figures.
 
 Outline and pins
 ----------------
@@ -221,7 +222,7 @@ early and a late arrival for each clock. Max delays add the late arrival and
 min delays the early one, which is how OpenSTA times a reference pin. The
 file propagates the clocks itself and must be read with the SPEF of its own
 corner. The figures of release 1.0 (de49e48), whose layouts are those of
-01965c4, are:
+01965c4 and of release 1.1, are:
 
 .. list-table::
    :header-rows: 1
@@ -359,21 +360,16 @@ scan flops have only an inverted output, so a chain returns the shifted
 pattern inverted when it holds an odd number of flops. ``scan_en`` must be
 0 in functional operation, and the functional constraints hold it there.
 
-Not signed off
---------------
+Sign-off status
+---------------
 
-The block is not signed off. Under the release bars of release 1.0 the
-tile fails on its control-logic mutants alone (12 of 20 caught by the
-block's bench, 14 needed), and the top on its check of its levels, which
-follows from the tile. Every other check of both levels passes, and so do
-the own checks, flat timing of both levels included. The eight mutants that
-survive the block's bench each change a clock gate's enable. Four of them
-change the tile's outputs only while their valid is low or after a reset,
-which the block's ports never show, and the tile bench at the tile's own
-ports catches them. The other four change only values that the interface
-notes leave undefined, or values that are overwritten before any output
-uses them, or were not decided. The block's bench sees none of the eight
-at the block's ports, and no proof was made at the block level.
+The tile is signed off: under the release bars of release 1.1 (1690559) it
+gives SIGNOFF PASS with its own bench at its ports, which replays the
+block's traffic at the tile's pins against a tile model. The top's sign-off
+under the release bars of that release was stopped by the machine running
+out of memory, and its rerun is recorded in runs record "Release 1.1". In
+ordinary runs on the same layouts both levels give SIGNOFF PASS
+(``make signoff`` at 4381e93), and every own check passes.
 
 Quadrant handling
 -----------------

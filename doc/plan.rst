@@ -797,3 +797,13 @@ checkout. It keeps the RTL of f13a865 and the frozen outline, and its
 layouts are those of 01965c4. Under the release bars the tile fails on its
 control-logic mutants and the top on its levels check, which follows from
 the tile, so the block is not signed off (runs record "Release 1.0").
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 1690559, built by ``make release`` from a clean
+checkout. It keeps the RTL, the outline, the layout scripts and the limits
+of release 1.0, and its layouts are those of release 1.0. The tile is
+signed off by a bench of its own at the tile's ports, which replays the
+block's traffic at tiles 0 and 15 against a tile model, while the block's
+bench stays the top's bench. Under the release bars the tile gives SIGNOFF PASS. The top's release sign-off was stopped for memory and run again (runs record "Release 1.1").

@@ -3,15 +3,19 @@ Longan-PPT power and timing report
 
 Longan-PPT is an ASAP7 hard macro at 935 MHz with sixteen instances of
 ``longan_tile`` under the control top ``longan``. This report gathers its
-timing, power and implementation figures for the hand-off. The block is not
-signed off. Under the release bars of release 1.0 (de49e48) the tile's
-sign-off fails on its control-logic mutants alone (12 of 20 caught by the
-block's bench, 14 needed), and the top's on its levels check, which follows
-it. Every other check of both levels passes, and so does every own check.
+timing, power and implementation figures for the hand-off. The tile is
+signed off: under the release bars of release 1.1 (1690559) it gives
+SIGNOFF PASS, with its own bench at its ports. The top's sign-off under the
+release bars of that release was stopped by the machine running out of
+memory and was not finished when this report was written. In ordinary runs
+on the same layouts (``make signoff`` at 4381e93) both levels give SIGNOFF
+PASS, and every own check passes.
 
 Each figure names one of these runs. All were made on one build of both
-levels from a clean checkout of 01965c4. Release 1.0 rebuilt the same
-layouts file for file, and its runs read the same figures.
+levels from a clean checkout of 01965c4. Releases 1.0 (de49e48) and 1.1
+(1690559) rebuilt the same layouts, and their runs read the same timing and
+layout figures. The power figures of the sign-off command are those of
+release 1.1, where the tile is measured on its own bench.
 
 .. list-table::
    :header-rows: 1
@@ -242,9 +246,10 @@ The top's own cells alone reach 67.6% at half rate, mostly in combinational
 logic. Which of its units keep that power up was not traced. The limit
 applies to the whole block, which meets it with 1.8 points to spare.
 
-Sign-off reads 21.98 mW for the tile (tile sign-off) and 383.2 mW for the
-block on the workload (top sign-off). The block figure counts every tile at
-the tile run's 21.98 mW, near the 22.3 to 22.6 mW of a selected lane here,
+Sign-off reads 21.93 mW for the tile (tile sign-off, its own bench replaying
+tile 0 of the block's workload) and 382.4 mW for the block on the workload
+(top sign-off, release 1.1). The block figure counts every tile at the tile
+run's 21.93 mW, near the 22.3 to 22.6 mW of a selected lane here,
 while twelve of the sixteen lanes are not selected by default.
 
 Implementation

@@ -128,6 +128,31 @@ on the same machine::
    total                            0   1982    1982
    ci: 12 passed, 0 failed
 
+At 853f398 the tile has a bench of its own, so the function lane records
+the tile bench's traces from the block's bench (twelve runs of the
+simulator, about 1.5 minutes) and then runs the tile's function checks after
+the top's. The tile bench left the checks lane, since the tile's function
+checks run it. CI ran from a clean clone with an empty HOME while the
+release 1.1 sign-off of the top and the own checks of ``make signoff`` ran
+on the same machine::
+
+   step              threads  start s  end s  wall s  result
+   cases                   1        1     19      18  pass
+   function               13        1   2211    2210  pass
+   tile_place              1        1     97      96  pass
+   bump_map                1       19     20       1  pass
+   model_tests             1       20    146     126  pass
+   tile_proof              1       97    311     214  pass
+   check_selftests         1      146    190      44  pass
+   top_synthesis           1      190    203      13  pass
+   early_top               1      203    479     276  pass
+   target_check            1      311    314       3  pass
+   early_tile              1      314    799     485  pass
+   total                            0   2211    2211
+   ci: 11 passed, 0 failed
+
+The function lane was not split into its parts' times.
+
 Open
 ----
 

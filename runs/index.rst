@@ -444,3 +444,58 @@ from a run of the present history.
      - router 0, DRC and LVS clean
      - 436,925 cells, IR 1.99% and 2.01%, every own check and the hand-off SDC check passed
      - release-1.0
+   * - tile function checks with the tile's own bench
+     - 5ab5f20
+     - tile
+     - design, bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     - control mutants 16 of 20, all 29 of 30, coverage 100%
+     - tile-bench
+   * - make signoff, tile part, first try
+     - 5ab5f20
+     - tile
+     - sign-off, FAIL on gate-level simulation (bench took the first edge as a reset edge), stopped
+     -
+     -
+     -
+     -
+     -
+     - gatesim 0 of 24
+     - tile-bench
+   * - make signoff with --record
+     - 4381e93
+     - tile, top
+     - SIGNOFF PASS at both levels
+     - +11.1, +4.4
+     - 0
+     - +10.1, +3.0
+     - 0
+     - 0 judged in the windows drawn
+     - tile 21.93 mW, top 382.4 mW, 436,925 cells
+     - release-1.1
+   * - DRC alone, seeds 2 and 3
+     - 1690559
+     - tile, top
+     - DRC of the release layouts
+     -
+     -
+     -
+     -
+     - 0 judged
+     - tile 71 of 98 windows covered over three draws, top 799 of 2,016
+     - drc-seeds
+   * - release 1.1, make release from a clean checkout
+     - 1690559
+     - tile, top
+     - tile SIGNOFF PASS under the release bars; top sign-off killed for memory, run again
+     - +11.1, +4.4
+     - 0
+     - +10.1, +3.0
+     - 0
+     - 0 judged in the windows drawn
+     - layouts identical to release 1.0, every own check and the hand-off SDC check passed
+     - release-1.1

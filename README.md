@@ -18,15 +18,106 @@ The picture is drawn by `make pictures` from the routed top.
 
 ## Status
 
-**Not signed off.** Release 1.0 (de49e48) fails under the release bars on
-one item of each level: the tile's control-logic mutants, and the top's
-levels check, which follows from the tile. Every other check of both levels
-passes, and so do the own checks. The details, the open items and the runs
-are in the section below.
+**The tile is signed off, the top not yet.** Under the release bars of
+release 1.1 (1690559) the tile gives `SIGNOFF PASS`. The top's sign-off
+under the release bars was stopped by the machine's out-of-memory killer,
+while it shared the machine with the ordinary top sign-off and two DRC runs,
+and it is being run again alone on the same build. In the ordinary runs of
+`make signoff` with `--record` on the same layouts (4381e93) both levels give
+`SIGNOFF PASS`, and every own check passes. `signoff/pending` holds no row.
+
+## Release 1.1
+
+Release 1.1 is commit 1690559. It changes no RTL, layout script or limit of
+release 1.0. The tile is now signed off by a bench of its own at its ports
+(`tb/tile_tb.sv`), as a hard macro handed to chip integration would be. The
+bench replays the traffic that the block's bench gives tiles 0 and 15 in
+each of its twelve runs, and compares every output in every cycle in which
+its valid is high with a tile model built on the reference model's
+arithmetic (`model/tile.py`). Two more runs test the tile's output rules at
+random. The block's bench stays the top's bench (verification notes, tile
+bench). `make release` from a clean checkout of 1690559, with an empty
+build folder and an empty HOME, built both levels from the RTL to GDS, ran
+the sign-off command under the release bars on the tile and then on the
+top, the own checks, and the hand-off with its SDC check
+(`runs/release-1.1.rst`).
+
+| level | verdict under `--release`, as printed | note |
+|---|---|---|
+| `longan_tile` | SIGNOFF PASS longan_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults | the tile's own bench |
+| `longan` | no verdict yet | the first run was killed for memory after 680 s of checks, all passed; run again alone on the same build |
+
+Every own check passed (16 of 16), the hand-off holds 32 files and its SDC
+check passed (8 cases, 0 figures failed). The layouts are identical to
+release 1.0's: DEF, database, netlist, SPEF and Liberty files byte for byte,
+the GDS files in content, differing only in their date fields.
+
+Before the release, `make signoff` (ordinary runs with `--record`) gave
+`SIGNOFF PASS longan_tile: 27 passed` at 4381e93 and `SIGNOFF PASS longan: 29 passed` after it, with every own check passing (16 of 16). With
+the tile's own bench alone the tile catches 29 of 30 mutants over all
+modules and 16 of 20 in control logic (bars 26 and 14), where the block's
+bench caught 28 and 12, and coverage stays at 100% of lines and branches
+(`runs/tile-bench.rst`). The four control survivors (94, 102, 104, 107) each
+change the reset term of a clock gate's enable. Mutant 94 changes only a
+distance field that the specification leaves undefined, and 102, 104 and 107
+change registers that are loaded again before any output uses them, by
+reading of the RTL (`runs/mutant-proofs.rst`).
+
+What the sign-off checks leave out, as the command prints it:
+
+- DRC runs the deck on windows that a seed draws: 36 of the tile's 98 and
+  404 of the top's 2,016 at the default draw. Two more draws on each level
+  found no violation in a judged rule; the three draws together covered
+  71 of the tile's windows and 799 of the top's (`runs/drc-seeds.rst`). Markers in the rules that
+  stock blocks also break are not judged.
+- LVS on ASAP7 traces the GDS's metal and vias to the cells' pins and
+  extracts no device, and at the top it does not look inside the tile.
+- The RTL comparison runs with `scan_en` = 0 only. 1,101 of the tile's
+  13,717 compare points and 483 of the top's 22,139 rest on 64 random runs
+  of 20,000 cycles, not on a proof.
+- Power leaves glitches out, since its activity comes from a simulation
+  without cell delays.
+
+The own timing checks now pass a driver without parasitics only when its net
+has no load, and fail on any other. On the release layouts the 166 such
+drivers in flat timing are all unused carry outputs of full adders (10 in
+each tile and 6 in the top), and none has a load. A probe on a hand-written
+netlist showed that the timing tool's report can leave out a loaded driver
+whose wire is missing on the tile's side while the top's wire from the tile
+pin reaches the load, so such a gap would not be counted (report, flat
+timing).
+
+The top's setup margin of +4.4 ps, against +37.1 ps at 95bce81, comes from
+the setup repair on global routes, whose first sizing pass moves cells on
+met paths to a slower threshold and then stops. Repair without shrinking or
+threshold swaps gives +56 ps, but moves the port hold at FF beyond what the
+flow's port windows estimate, so releases 1.0 and 1.1 keep the flow as it was
+(`runs/top-repair.rst`).
+
+The hand-off (`make handoff`) holds the views of both levels, the register
+map and the report. Its SDC files state the port budgets' reference arrival
+as figures per corner, so they read in a plain OpenSTA session.
+`make check-handoff-sdc` timed each level from the hand-off's own files with
+them and with the project's constraints, and every port group agreed within
+0.001 ps (integration notes, port budgets).
+
+CI passed from a clean clone with an empty HOME at 853f398 in 2,211 s,
+now with the function checks of both levels, while the release's sign-off
+of the top ran beside it, in three timed lanes (`runs/ci-time.rst`). It was
+1,982 s at e14d542 with the top's function checks alone. The aim of about 20
+minutes is not met: the sign-off command's mutant analysis sets that length
+on its own, and no step was dropped to shorten it.
+
+The RTL was frozen after the first full pass of both levels, and changed
+since only for design review findings R18 and R19 (the soft symbols' frame
+at a quadrant step, and window terms of missing symbols), at f13a865. The
+outline is frozen at 130.464 x 62.64 um for the tile and 622.08 x 311.04 um
+(193,492 um2) for the top, and the locked limits hold it as a goal.
 
 ## Release 1.0
 
-Release 1.0 is commit de49e48. `make release` from a clean checkout of it,
+This section stands as it was written for release 1.0, which release 1.1
+follows. Release 1.0 is commit de49e48. `make release` from a clean checkout of it,
 with an empty build folder and an empty HOME, built both levels from the RTL
 to GDS, ran the sign-off command under the release bars (`--release`) on the
 tile and then on the top, the own checks, and the hand-off with its SDC
@@ -67,37 +158,12 @@ Open, with its reason:
 - **The top's levels check** fails only because the tile's release report
   says FAIL.
 
-The top's setup margin of +4.4 ps, against +37.1 ps at 95bce81, comes from
-the setup repair on global routes, whose first sizing pass moves cells on
-met paths to a slower threshold and then stops. Repair without shrinking or
-threshold swaps gives +56 ps, but moves the port hold at FF beyond what the
-flow's port windows estimate, so release 1.0 keeps the flow as it was
-(`runs/top-repair.rst`).
-
-The hand-off (`make handoff`) holds the views of both levels, the register
-map and the report. Its SDC files state the port budgets' reference arrival
-as figures per corner, so they read in a plain OpenSTA session.
-`make check-handoff-sdc` timed each level from the hand-off's own files with
-them and with the project's constraints, and every port group agreed within
-0.001 ps (integration notes, port budgets).
-
-CI passed from a clean clone with an empty HOME at e14d542 in 1,982 s,
-while the release's sign-off of the top ran beside it, in three timed lanes
-(`runs/ci-time.rst`). It was 1,723 s alone at 9141ba8. The aim of about 20
-minutes is not met: the sign-off command's mutant analysis sets that length
-on its own, and no step was dropped to shorten it.
-
-The RTL was frozen after the first full pass of both levels, and changed
-since only for design review findings R18 and R19 (the soft symbols' frame
-at a quadrant step, and window terms of missing symbols), at f13a865. The
-outline is frozen at 130.464 x 62.64 um for the tile and 622.08 x 311.04 um
-(193,492 um2) for the top, and the locked limits hold it as a goal.
-
 ## Targets
 
-Every figure is from release 1.0 (`make release` at de49e48) unless it
-says otherwise. Its layouts are identical to those of the release run at
-01965c4, and the figures of both runs agree.
+Every figure is from release 1.1 (`make release` at 1690559) unless it
+says otherwise. Its layouts are identical to those of release 1.0 (de49e48)
+and of the release run at 01965c4, and the layout and timing figures of the
+three runs agree.
 Figures of the sign-off command come from its runs on the tile and on the
 top (the tiles by their views), the others from the project's own checks
 (`make own-checks`, `checks/`), which cover what the command does not
@@ -120,16 +186,17 @@ not build products.
 | routing layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | as set | routing checks of both sign-off runs | closed |
 | static IR drop | 0.6% tile, 2.4% top | tile 0.45%; top 1.99% VDD, 2.01% VSS | tile and top sign-off | closed |
 | SLVT share | <= 35% of cells | tile 18.1%, top 10.2%, both levels 17.5% | own check | closed |
-| idle and half-rate power | <= 15% and <= 60% of full load, whole block | block 3.70% and 58.16% (sixteen tiles 3.36% and 57.15%, the top's own cells 6.8% and 67.6%) | own block power check | closed |
+| idle and half-rate power | <= 15% and <= 60% of full load, whole block | block 3.70% and 58.16% (sixteen tiles 3.36% and 57.15%, the top's own cells 6.8% and 67.6%), zero-delay activity, so glitch power left out | own block power check | closed |
 | flops behind clock gates | >= 92% | tile 98.74%, top 96.51% | own check | closed |
 | operand isolation | no toggles in an unselected lane's error unit or a disabled phase | 0 in the unit, its input logic and both rotators | own check | closed |
-| throughput | 16 symbols per cycle | 16.0 | bench workload in both sign-off runs | closed |
+| throughput | 16 symbols per cycle | 16 on the block's bench, 1 a tile on the tile's bench | bench workload of each sign-off run | closed |
 | loop latency | <= 26 cycles | 20 | specification, bench bit-exact against the model | closed |
 | size | tile about 26,000, top about 14,000 of its own | tile 26,187; top 18,083 of its own synthesized, the plan's figure corrected by unit (Longan-PPT specification, size) | size check in both sign-off runs | closed |
 | scan | 8 chains a tile, 3 + 1 in the top | 132 chains shift clean, 557 to 558 flops a tile chain | own scan shift check | closed |
 | reset to a known state | no control output unknown | 0 unknown after reset | own four-state check | closed |
-| mutants | 26 of 30, 14 of 20 control | top 28 of 30, 16 of 20; tile 28 of 30, 12 of 20 by the block's bench (release bars), 29 of 30, 16 of 20 with the tile bench (ordinary bars, function checks at 1925a44) | both sign-off runs; tile function checks | open at a release (tile control) |
-| DRC and LVS | clean | tile and top clean | both sign-off runs | closed |
+| mutants | 26 of 30, 14 of 20 control | top 28 of 30, 16 of 20 by the block's bench; tile 29 of 30, 16 of 20 by its own bench (28 and 12 by the block's bench in release 1.0) | both sign-off runs | closed |
+| DRC and LVS | clean | 0 violations in the windows drawn: tile 36 of 98 windows, top 404 of 2,016 at the default draw, and two more draws a level (`runs/drc-seeds.rst`); markers in rules that stock blocks also break are not judged. LVS traces metal and vias to the cells' pins, extracts no device (no ASAP7 deck), and does not look inside the tile at the top | both sign-off runs; DRC seed runs | closed within that scope |
+| equivalence to the RTL | proved | proved with `scan_en` = 0, scan outputs not compared; 1,101 of the tile's 13,717 and 483 of the top's 22,139 compare points rest on 64 random runs of 20,000 cycles, not on a proof | rtl and equiv checks of both sign-off runs | closed within that scope |
 | outline | tile <= 8,172.3 um2, top <= 193,491.8 um2 at 2:1 | 8,172.3 um2; 193,491.8 um2, 2.0 | goals of both sign-off runs | closed |
 
 ## Repository
@@ -138,8 +205,8 @@ not build products.
 |---|---|
 | `doc/` | specification, interface notes and register map, integration notes, power and timing report, verification, design review table |
 | `rtl/` | SystemVerilog, one module per file |
-| `model/` | bit-exact Python model and the stimulus generator that writes `tests/cases/` |
-| `tb/` | self-checking testbench, twelve runs, the tile bench at the tile's own ports, and the tile clock-gate checks of the project's own bench runs |
+| `model/` | bit-exact Python model, the stimulus generator that writes `tests/cases/`, and the tile model that writes the tile bench's expected outputs into the build |
+| `tb/` | self-checking testbench of the block, twelve runs; the tile's own testbench, which replays the block's traffic at the tile's ports against the tile model, twelve runs; the tile clock-gate checks of the project's own bench runs |
 | `constraints/` | SDC by level and mode, in ps and fF |
 | `flow/` | layout scripts, one per stage, and the settings of each level |
 | `checks/` | the project's own checks of the targets that sign-off does not measure |
@@ -155,11 +222,11 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the
 
 | command | does |
 |---|---|
-| `make ci` | the test command: cases current, the bump map current, model tests, the tile bench, sign-off of the design and bench with coverage and mutants, the tile's flow through placement with an equivalence proof of its placed netlist, early sign-off of both levels, the floorplan and scan target check, and the own checks' self-tests, in three lanes side by side with each step's time printed at the end (1,723 s at 9141ba8 alone, 1,982 s at e14d542 beside a sign-off run, `runs/ci-time.rst`) |
+| `make ci` | the test command: cases current, the bump map current, model tests, sign-off of the design and bench with coverage and mutants on both levels (the tile's bench traces are built first), the tile's flow through placement with an equivalence proof of its placed netlist, early sign-off of both levels, the floorplan and scan target check, and the own checks' self-tests, in three lanes side by side with each step's time printed at the end (1,723 s at 9141ba8 alone, 1,982 s at e14d542 beside a sign-off run, `runs/ci-time.rst`) |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on the tile and then the top with `--record`, and the own checks |
 | `make handoff` | the views of the tile and the block (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and corner that reads without the sign-off command's SDC procedures), the register map and the report, into `build/handoff/` |
 | `make release` | both levels from a clean checkout, the sign-off command under the release bars (`--release`) on the tile and then the top, the own checks and the hand-off with its SDC check |
-| `make tile-bench`, `make mutant-proofs` | the tile bench at the tile's own ports; the proofs of the tile's surviving control mutants |
+| `make tile-traces`, `make tile-bench`, `make mutant-proofs` | the tile bench's traces (the block's bench recorded at tiles 0 and 15, expected outputs from the tile model); the tile bench in Verilator; the proofs of the tile's surviving control mutants |
 | `make tile-handoff`, `make top-gds`, `make top-views` | one level's layout and views |
 | `make own-checks`, `make own-checks-report` | the own checks and their table |
 | `make top-size` | the top's cells by unit, from a synthesis with its units kept whole |
