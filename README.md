@@ -161,7 +161,9 @@ Open, with its reason:
 ## Targets
 
 Every figure is from release 1.1 (`make release` at 1690559) unless it
-says otherwise. Its layouts are identical to those of release 1.0 (de49e48)
+says otherwise. The top's sign-off figures are from `make signoff` at
+4381e93 on the same layouts, since the top's run under the release bars had
+not ended (Status). Its layouts are identical to those of release 1.0 (de49e48)
 and of the release run at 01965c4, and the layout and timing figures of the
 three runs agree.
 Figures of the sign-off command come from its runs on the tile and on the
