@@ -232,12 +232,12 @@ five gradients in every cycle in which their valid is high. On every edge it
 also checks the two output rules of the interface notes (tile ports): outside
 reset a data output changes only together with its valid, and ``win_out``
 repeats ``win_out_early`` one edge later. The ``rules`` runs keep the
-earlier random tests of these rules: random symbols at full rate, half rate,
-with gaps and idle spells, coefficients, masks, gradient enables and
-neighbour vectors that change at random, resets of 1 to 30 cycles in
-mid-traffic, and then one input pattern held through resets of 21 to 40
-cycles, once after power-up and three times after traffic, with every output
-compared for 24 cycles after each.
+earlier random tests of these rules. One input pattern is held through
+resets of 21 to 40 cycles, once after power-up and three times after
+traffic, and every output is compared for 24 cycles after each. Then follow
+12,000 cycles of random symbols at full rate, half rate, with gaps and idle
+spells, with coefficients, masks, gradient enables and neighbour vectors
+that change at random, and resets of 1 to 30 cycles in mid-traffic.
 
 .. list-table::
    :header-rows: 1
