@@ -363,13 +363,10 @@ pattern inverted when it holds an odd number of flops. ``scan_en`` must be
 Sign-off status
 ---------------
 
-The tile is signed off: under the release bars of release 1.1 (1690559) it
-gives SIGNOFF PASS with its own bench at its ports, which replays the
-block's traffic at the tile's pins against a tile model. The top's sign-off
-under the release bars of that release was stopped by the machine running
-out of memory, and its rerun is recorded in runs record "Release 1.1". In
-ordinary runs on the same layouts both levels give SIGNOFF PASS
-(``make signoff`` at 4381e93), and every own check passes.
+The block is signed off. Under the release bars of release 1.1 (1690559)
+the tile gives SIGNOFF PASS with its own bench at its ports, which replays
+the block's traffic at the tile's pins against a tile model, and then the
+top gives SIGNOFF PASS (runs record "Release 1.1"). Every own check passes.
 
 Quadrant handling
 -----------------

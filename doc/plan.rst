@@ -806,4 +806,4 @@ checkout. It keeps the RTL, the outline, the layout scripts and the limits
 of release 1.0, and its layouts are those of release 1.0. The tile is
 signed off by a bench of its own at the tile's ports, which replays the
 block's traffic at tiles 0 and 15 against a tile model, while the block's
-bench stays the top's bench. Under the release bars the tile gives SIGNOFF PASS. The top's release sign-off was stopped for memory and run again (runs record "Release 1.1").
+bench stays the top's bench. Under the release bars the tile and then the top give SIGNOFF PASS, so the block is signed off (runs record "Release 1.1").

@@ -3,13 +3,11 @@ Longan-PPT power and timing report
 
 Longan-PPT is an ASAP7 hard macro at 935 MHz with sixteen instances of
 ``longan_tile`` under the control top ``longan``. This report gathers its
-timing, power and implementation figures for the hand-off. The tile is
-signed off: under the release bars of release 1.1 (1690559) it gives
-SIGNOFF PASS, with its own bench at its ports. The top's sign-off under the
-release bars of that release was stopped by the machine running out of
-memory and was not finished when this report was written. In ordinary runs
-on the same layouts (``make signoff`` at 4381e93) both levels give SIGNOFF
-PASS, and every own check passes.
+timing, power and implementation figures for the hand-off. The block is
+signed off: under the release bars of release 1.1 (1690559) the tile, with
+its own bench at its ports, and then the top give SIGNOFF PASS, and every
+own check passes. The hand-off's copy of this report was written before the
+top's verdict.
 
 Each figure names one of these runs. All were made on one build of both
 levels from a clean checkout of 01965c4. Releases 1.0 (de49e48) and 1.1

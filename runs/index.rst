@@ -491,7 +491,7 @@ from a run of the present history.
    * - release 1.1, make release from a clean checkout
      - 1690559
      - tile, top
-     - tile SIGNOFF PASS under the release bars; top sign-off killed for memory, run again
+     - SIGNOFF PASS at the tile and the top under the release bars (the top's run killed once for memory and run again alone)
      - +11.1, +4.4
      - 0
      - +10.1, +3.0

@@ -38,6 +38,8 @@ As printed by the sign-off command under the release bars:
 
    SIGNOFF PASS longan_tile: 27 passed; not applicable: lock, frozen, macros,
        antenna, rebuilt, levels, faults
+   SIGNOFF PASS longan: 29 passed; not applicable: lock, frozen, antenna,
+       rebuilt, faults
 
 The top's sign-off under the release bars, the last step of
 ``make release``, was killed by the kernel's out-of-memory killer after its
@@ -51,9 +53,12 @@ had passed. It held 11 GB while the ordinary top sign-off of
 
 It was started again alone at 06:47 in the same clone, on the same build,
 with the same command (``signoff run --release signoff/longan.toml``, empty
-HOME). Its verdict had not come when this record was written.
+HOME). It passed every check in 6,333 s, among them levels (the tile's
+release report says PASS) and record (20 of 20 figures within the record
+check's bounds), and printed the top's verdict above. Its figures equal
+those of ``make signoff`` at 4381e93.
 
-The tile's record check passed (16 of 16 items). The own checks passed
+Both record checks passed (16 of 16 items at the tile, 20 of 20 at the top). The own checks passed
 (``own checks: 16 passed, 0 failed or missing``), the hand-off holds 32
 files, and its SDC check passed (``handoff_sdc: 8 cases, 0 figures
 failed``). ``make release`` exited 2 after 6,913 s, at the killed step.

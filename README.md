@@ -18,13 +18,12 @@ The picture is drawn by `make pictures` from the routed top.
 
 ## Status
 
-**The tile is signed off, the top not yet.** Under the release bars of
-release 1.1 (1690559) the tile gives `SIGNOFF PASS`. The top's sign-off
-under the release bars was stopped by the machine's out-of-memory killer,
-while it shared the machine with the ordinary top sign-off and two DRC runs,
-and it is being run again alone on the same build. In the ordinary runs of
-`make signoff` with `--record` on the same layouts (4381e93) both levels give
-`SIGNOFF PASS`, and every own check passes. `signoff/pending` holds no row.
+**Signed off.** Release 1.1 (1690559) gives `SIGNOFF PASS` at the tile and
+then at the top under the release bars, every own check passes, and the
+hand-off was rebuilt with its SDC check passing. The top's release run was
+killed once for memory, beside other runs, and passed when run again alone
+on the same build (`runs/release-1.1.rst`). `signoff/pending` holds no row.
+What the sign-off checks leave out is listed under Release 1.1.
 
 ## Release 1.1
 
@@ -45,7 +44,7 @@ top, the own checks, and the hand-off with its SDC check
 | level | verdict under `--release`, as printed | note |
 |---|---|---|
 | `longan_tile` | SIGNOFF PASS longan_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults | the tile's own bench |
-| `longan` | no verdict yet | the first run was killed for memory after 680 s of checks, all passed; run again alone on the same build |
+| `longan` | SIGNOFF PASS longan: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults | the first run was killed for memory beside other runs; this verdict is from the same command run again alone on the same build |
 
 Every own check passed (16 of 16), the hand-off holds 32 files and its SDC
 check passed (8 cases, 0 figures failed). The layouts are identical to
@@ -86,6 +85,16 @@ netlist showed that the timing tool's report can leave out a loaded driver
 whose wire is missing on the tile's side while the top's wire from the tile
 pin reaches the load, so such a gap would not be counted (report, flat
 timing).
+
+Still open, though no check fails on them:
+
+- The tile bench replays tiles 0 and 15 only, under the lane masks of the
+  block's runs.
+- 27 of the tile's 98 DRC windows and 1,217 of the top's 2,016 were in none
+  of the three draws.
+- The flat timing check's count of drivers without parasitics can miss one
+  whose wire is missing on the tile's side (above).
+- CI takes about 37 minutes against an aim of about 20.
 
 The top's setup margin of +4.4 ps, against +37.1 ps at 95bce81, comes from
 the setup repair on global routes, whose first sizing pass moves cells on
@@ -161,9 +170,7 @@ Open, with its reason:
 ## Targets
 
 Every figure is from release 1.1 (`make release` at 1690559) unless it
-says otherwise. The top's sign-off figures are from `make signoff` at
-4381e93 on the same layouts, since the top's run under the release bars had
-not ended (Status). Its layouts are identical to those of release 1.0 (de49e48)
+says otherwise. Its layouts are identical to those of release 1.0 (de49e48)
 and of the release run at 01965c4, and the layout and timing figures of the
 three runs agree.
 Figures of the sign-off command come from its runs on the tile and on the
