@@ -212,13 +212,18 @@ top-check-targets: $(TOP)/targets.json
 # tile's view of that corner. The tree allows for the latency that the
 # tile's own routed run measured.
 TOP_BACK_ENV := $(TOP_ENV) BLOCK_LIBS_FAST='$(TILE)/views/longan_tile_FF.lib' \
-    TILE_SUMMARY='$(TILE)/reports/final_summary.txt'
+    TILE_SUMMARY='$(TILE)/reports/final_summary.txt' TILE_NETLIST='$(TILE)/views/longan_tile.v' \
+    TILE_SPEF_SS='$(TILE)/views/longan_tile_SS.spef' TILE_SPEF_FF='$(TILE)/views/longan_tile_FF.spef'
+# The port windows count from the flat block's reference, measured in a flat
+# session of the stage's netlist beside the tiles' routed netlists
+TOP_PORT_SCRIPTS := flow/top_ports.tcl flow/port_reference.tcl flow/reference_arrival.tcl
+TOP_FLAT_INPUTS  := $(TILE)/views/longan_tile.v $(TILE)/views/longan_tile_SS.spef $(TILE)/views/longan_tile_FF.spef
 
-$(TOP)/7_cts.odb: $(call top_stage,flow/top_cts.tcl flow/top_corners.tcl flow/sweep_dead.tcl,$(TOP)/6_detail_place.odb $(TOP_SDC) $(TILE)/reports/final_summary.txt)
+$(TOP)/7_cts.odb: $(call top_stage,flow/top_cts.tcl flow/top_corners.tcl flow/sweep_dead.tcl $(TOP_PORT_SCRIPTS),$(TOP)/6_detail_place.odb $(TOP_SDC) $(TILE)/reports/final_summary.txt $(TOP_FLAT_INPUTS))
 	$(call layout,$(TOP),$(TOP_SETTINGS),flow/top_cts.tcl,7_cts,$(TOP_BACK_ENV))
 	cat $(TOP)/reports/clock_tree.txt
 
-$(TOP)/8_global_route.odb: $(call top_stage,flow/top_route.tcl flow/top_corners.tcl flow/corners.tcl,$(TOP)/7_cts.odb $(TOP_SDC))
+$(TOP)/8_global_route.odb: $(call top_stage,flow/top_route.tcl flow/top_corners.tcl flow/corners.tcl $(TOP_PORT_SCRIPTS),$(TOP)/7_cts.odb $(TOP_SDC))
 	$(call layout,$(TOP),$(TOP_SETTINGS),flow/top_route.tcl,8_global_route,$(TOP_BACK_ENV) ROUTE_STEP=global)
 
 $(TOP)/9_route.odb: $(call top_stage,flow/top_route.tcl flow/top_corners.tcl flow/corners.tcl,$(TOP)/8_global_route.odb $(TOP_SDC))
@@ -228,7 +233,7 @@ $(foreach corner,SS TT FF,$(TOP)/spef/9_route_$(corner).spef) &: $(call top_stag
 	$(call layout,$(TOP),$(TOP_SETTINGS),flow/extract.tcl,extract_9_route,$(TOP_ENV) EXTRACT_STAGE=9_route)
 
 $(TOP)/final.def $(TOP)/final.odb $(TOP)/final.v &: \
-    $(call top_stage,flow/top_eco.tcl flow/top_corners.tcl flow/corners.tcl,$(TOP)/9_route.odb $(TOP)/spef/9_route_SS.spef $(TOP)/spef/9_route_FF.spef $(TOP_SDC) constraints/longan_shift.sdc)
+    $(call top_stage,flow/top_eco.tcl flow/top_corners.tcl flow/corners.tcl $(TOP_PORT_SCRIPTS),$(TOP)/9_route.odb $(TOP)/spef/9_route_SS.spef $(TOP)/spef/9_route_FF.spef $(TOP_SDC) constraints/longan_shift.sdc $(TOP_FLAT_INPUTS))
 	$(call layout,$(TOP),$(TOP_SETTINGS),flow/top_eco.tcl,10_eco,$(TOP_BACK_ENV))
 
 top-cts: $(TOP)/7_cts.odb
@@ -536,3 +541,12 @@ pictures: $(TILE)/tile.png $(TOP)/top.png
 	cp $(TOP)/top.png doc/top.png
 
 .PHONY: pictures
+
+# PORT REFERENCE
+# The flat reference that the top's ECO stage set its port windows from,
+# against the one that the own flat timing check finds on the finished top
+port-reference-table:
+	$(PYTHON) flow/port_reference_table.py --used $(TOP)/reports/port_windows_10_eco.txt \
+	    --checked slow=$(BUILD)/checks/flat_timing/func_slow/reference.txt \
+	    --checked fast=$(BUILD)/checks/flat_timing/func_fast/reference.txt | tee $(TOP)/reports/port_reference_table.txt
+.PHONY: port-reference-table

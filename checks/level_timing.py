@@ -21,7 +21,7 @@ class TimingError(Exception):
 def session(arguments, mode, corner):
     folder = os.path.join(arguments.work, f"{mode}_{corner}")
     os.makedirs(folder, exist_ok=True)
-    for name in ("slack.txt", "latency.tsv", "parasitics.txt", "unannotated.tsv", "groups.txt"):
+    for name in ("slack.txt", "latency.tsv", "parasitics.txt", "unannotated.tsv", "groups.txt", "reference.txt"):
         if os.path.exists(os.path.join(folder, name)):
             os.remove(os.path.join(folder, name))
     sdc = arguments.sdc[mode]

@@ -30,6 +30,18 @@ set clock_tree_built 1
 read_constraints_and_parasitics
 read_constraints_and_parasitics
 
+# REFERENCE OF THE PORT BUDGETS
+# The register that the SDC's port budgets count from, and its early and late
+# clock arrival, for setting beside the reference that the layout flow used
+if {[info exists ::core_outside]} {
+    source flow/reference_arrival.tcl
+    set pin [reference_pin_of $::core_outside]
+    set out [open $::env(CHECK_OUT_DIR)/reference.txt w]
+    puts $out "reference [get_full_name $pin]"
+    puts $out [format "reference_ps %.3f %.3f" {*}[clock_arrival_pair $pin]]
+    close $out
+}
+
 # DRIVERS WITHOUT PARASITICS
 # Each driver in the report, with its net and the loads on that net across
 # the hierarchy. A pin that cannot be found is written as unresolved.

@@ -384,8 +384,12 @@ report_clock_latency -scenes slow -digits 1 >> $reports/clock_skew.rpt
 set clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set_port_windows $hold_margin
+set parasitics $build_dir/port_reference/7_cts_parasitics
+file delete -force $parasitics
+file mkdir $parasitics
+estimate_parasitics -placement -spef_file $parasitics/top.spef
+set flat_reference [measure_flat_reference 7_cts [list $parasitics/top_slow.spef $parasitics/top_fast.spef]]
+set_port_windows $hold_margin $flat_reference 7_cts
 repair_design
 repair_timing -setup -skip_last_gasp
 

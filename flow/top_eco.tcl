@@ -107,6 +107,10 @@ read_constraints_built
 read_spef -corner slow $build_dir/spef/9_route_SS.spef
 read_spef -corner fast $build_dir/spef/9_route_FF.spef
 
+# The flat reference on the trimmed tree and the extracted wires. The trim
+# changes flavours only, so the wires and their parasitics stay.
+set flat_reference [measure_flat_reference 10_eco [list $build_dir/spef/9_route_SS.spef $build_dir/spef/9_route_FF.spef]]
+
 # REPAIR ON EXTRACTED WIRES
 # The global routes of the top read setup up to 160 ps worse than the
 # extraction, so the last repair goes by the extracted wires.
@@ -118,7 +122,7 @@ set held_ports [get_ports -quiet scan_en]
 unset_case_analysis $held_ports
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 $held_ports
-set_port_windows $eco_hold_margin
+set_port_windows $eco_hold_margin $flat_reference 10_eco
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin

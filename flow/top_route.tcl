@@ -26,12 +26,16 @@ if {$step eq "global"} {
     # scan_en is freed from its case analysis while slew is mended, or its
     # tree to the tiles' pins keeps every load it has
     global_route -start_incremental
-    set_port_windows $hold_margin
+    set_port_windows $hold_margin [load_flat_reference 7_cts] 8_global_route
     set held_ports [get_ports -quiet scan_en]
     unset_case_analysis $held_ports
     repair_design
     set_case_analysis 0 $held_ports
-    repair_timing -setup -skip_last_gasp
+    # Setup repair here only grows cells and changes no threshold. Sizing for
+    # slack and area together shrank cells and moved them to a slower
+    # threshold on paths that met, and tripled the failing ends (runs record
+    # "Top: setup repair on global routes").
+    repair_timing -setup -skip_last_gasp -skip_size_down -skip_vt_swap
 
     # The slim delay cells are freed for hold repair alone. Setup and slew
     # repair took them for buffers on the long buses, at slews over 200 ps.
