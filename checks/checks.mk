@@ -46,9 +46,9 @@ MAX_BANK_SPREAD_PS  := 25
 LATENCY_TOLERANCE_PS := 10
 
 TILE_CHECKS := scan_shift_tile clock_gating_tile threshold_share_tile utilization_tile clock_tile \
-    isolation_tile power_ratio_tile
+    isolation_tile power_ratio_tile net_parasitics_tile
 TOP_CHECKS  := reset_x channels_top scan_shift_top clock_gating_top threshold_share_top clock_top \
-    flat_timing power_ratio_top power_ratio_block
+    flat_timing power_ratio_top power_ratio_block net_parasitics_top
 own_target   = check-$(subst _,-,$(1))
 
 # BUILD PRODUCTS
@@ -175,6 +175,22 @@ check-clock-top:
 	    --mean-latency-ps $(MEAN_LATENCY_PS) --latency-tolerance-ps $(LATENCY_TOLERANCE_PS) \
 	    --max-skew-ps $(MAX_SKEW_PS) --bank south_bank=u_in_bank. --bank north_bank=u_out_bank. \
 	    --max-bank-spread-ps $(MAX_BANK_SPREAD_PS) --work $(CHECKS)/clock_top --out $(CHECKS)/clock_top.json
+
+# PARASITICS OF EVERY LOADED NET
+# Each level's own nets with a load, in its routed netlist, against that
+# level's SPEF at each corner. The top reads the tile's netlist only for the
+# directions of its ports.
+check-net-parasitics-tile:
+	@rm -f $(CHECKS)/net_parasitics_tile.json
+	$(CHECK_PYTHON) checks/net_parasitics.py $(CHECK_LIBS) --netlist $(TILE_NETLIST) --top longan_tile \
+	    --spef SS=$(TILE_SPEF_SS) --spef TT=$(TILE_SPEF_TT) --spef FF=$(TILE_SPEF_FF) \
+	    --name net_parasitics_tile --out $(CHECKS)/net_parasitics_tile.json
+
+check-net-parasitics-top:
+	@rm -f $(CHECKS)/net_parasitics_top.json
+	$(CHECK_PYTHON) checks/net_parasitics.py $(CHECK_LIBS) --netlist $(TOP_NETLIST) --netlist $(TILE_NETLIST) --top longan \
+	    --spef SS=$(TOP_SPEF_SS) --spef TT=$(TOP_SPEF_TT) --spef FF=$(TOP_SPEF_FF) \
+	    --name net_parasitics_top --out $(CHECKS)/net_parasitics_top.json
 
 check-flat-timing:
 	@rm -f $(CHECKS)/flat_timing.json
@@ -343,9 +359,16 @@ selftest-power-ratio:
 selftest-power-ratio-block:
 	$(call expect_failure,power_ratio_block,$(CHECK_PYTHON) checks/power_ratio.py --level block --reports tests/fixtures/power_block_top_awake.json --idle-max-pct $(MAX_IDLE_PCT) --half-max-pct $(MAX_HALF_PCT),power_ratio_block idle_to_full_pct)
 
+# The block of the annotation fixture has no wire for its loaded output q
+selftest-net-parasitics:
+	$(call expect_failure,net_parasitics,$(CHECK_PYTHON) checks/net_parasitics.py $(CHECK_LIBS) --netlist tests/fixtures/timing_unannotated.v --top unannotated_block --spef SS=tests/fixtures/timing_unannotated_block.spef --name net_parasitics_fixture,net_parasitics_fixture SS_loaded_nets_without_parasitics)
+	$(call only_failure,net_parasitics,SS_loaded_nets_without_parasitics)
+	@grep -q '^note: SS: without parasitics: q$$' $(SELFTEST)/net_parasitics.txt \
+	    || { echo "selftest net_parasitics: the missing net is not q alone"; exit 1; }
+
 OWN_SELFTESTS := selftest-scan-shift selftest-clock-gating selftest-threshold-share selftest-reset-x \
     selftest-utilization selftest-channels selftest-clock selftest-flat-timing selftest-isolation selftest-power-ratio \
-    selftest-power-ratio-block
+    selftest-power-ratio-block selftest-net-parasitics
 
 own-checks-selftest: $(OWN_SELFTESTS)
 	@echo "own-checks-selftest: $(words $(OWN_SELFTESTS)) faults caught"
