@@ -436,7 +436,8 @@ signoff: tile-handoff top-gds top-spef tile-traces
 # integration takes them. The checksums let a copy be compared with its source.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_FILES := $(addprefix $(HANDOFF)/longan_tile/,$(notdir $(TILE_HANDOFF))) \
-    $(addprefix $(HANDOFF)/longan/,$(notdir $(TOP_HANDOFF))) $(HANDOFF)/interface.rst $(HANDOFF)/report.rst
+    $(addprefix $(HANDOFF)/longan/,$(notdir $(TOP_HANDOFF))) $(HANDOFF)/interface.rst $(HANDOFF)/report.rst \
+    $(HANDOFF)/longan_tile/signoff_report.json $(HANDOFF)/longan/signoff_report.json
 
 $(HANDOFF)/longan_tile/%: $(TILE)/views/%
 	@mkdir -p $(@D)
@@ -448,6 +449,11 @@ $(HANDOFF)/interface.rst: doc/interface.rst
 	@mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF)/report.rst: doc/report.rst
+	@mkdir -p $(@D)
+	cp $< $@
+# The sign-off command's own report of each level, with its verdict, so the
+# hand-off is built once both levels have one
+$(HANDOFF)/%/signoff_report.json: $(BUILD)/signoff/%/report.json
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -500,8 +506,9 @@ check-handoff-sdc-selftest:
 # failed.
 release: tile-handoff top-gds top-spef tile-traces
 	status=0; \
-	$(MAKE) -k -j3 release-tile own-checks release-handoff || status=1; \
+	$(MAKE) -k -j2 release-tile own-checks || status=1; \
 	$(SIGNOFF) run --release signoff/longan.toml || status=1; \
+	$(MAKE) release-handoff || status=1; \
 	exit $$status
 
 release-tile:
