@@ -102,6 +102,9 @@ set scan_length_tolerance 2
 # PLACEMENT
 set place_density 0.5
 set place_seed 1
+# A second start of the same flow takes another seed from the environment,
+# in a build folder of its own; nothing else changes
+if {[info exists ::env(TOP_PLACE_SEED)]} { set place_seed $::env(TOP_PLACE_SEED) }
 
 # CLOCK
 # The west clk pin feeds a trunk to the middle of the tile pins and an
