@@ -226,11 +226,21 @@ $(TOP)/7_cts.odb: $(call top_stage,flow/top_cts.tcl flow/top_corners.tcl flow/sw
 $(TOP)/8_global_route.odb: $(call top_stage,flow/top_route.tcl flow/top_corners.tcl flow/corners.tcl $(TOP_PORT_SCRIPTS),$(TOP)/7_cts.odb $(TOP_SDC))
 	$(call layout,$(TOP),$(TOP_SETTINGS),flow/top_route.tcl,8_global_route,$(TOP_BACK_ENV) ROUTE_STEP=global)
 
-$(TOP)/9_route.odb: $(call top_stage,flow/top_route.tcl flow/top_corners.tcl flow/corners.tcl,$(TOP)/8_global_route.odb $(TOP_SDC))
+$(TOP)/9_route.odb $(TOP)/9_route.def &: $(call top_stage,flow/top_route.tcl flow/top_corners.tcl flow/corners.tcl,$(TOP)/8_global_route.odb $(TOP_SDC))
 	$(call layout,$(TOP),$(TOP_SETTINGS),flow/top_route.tcl,9_route,$(TOP_BACK_ENV) ROUTE_STEP=detail)
 
-$(foreach corner,SS TT FF,$(TOP)/spef/9_route_$(corner).spef) &: $(call top_stage,flow/extract.tcl,$(TOP)/9_route.odb)
-	$(call layout,$(TOP),$(TOP_SETTINGS),flow/extract.tcl,extract_9_route,$(TOP_ENV) EXTRACT_STAGE=9_route)
+# The top is extracted from its DEF as sign-off extracts it (flow/extract_def.tcl)
+# $(call extract_top,STAGE)
+define extract_top
+	mkdir -p $(TOP)/logs
+	PLATFORM_DIR='$(PLATFORM_DIR)' BLOCK_LEFS='$(TILE)/views/longan_tile.lef' EXTRACT_DEF='$(TOP)/$(1).def' \
+	EXTRACT_RULES=rcx_patterns.rules EXTRACT_STAGE=$(1) EXTRACT_DIR='$(TOP)/spef' \
+	$(OPENROAD) -no_splash -threads $(THREADS) -exit flow/extract_def.tcl > $(TOP)/logs/extract_$(1).log 2>&1 \
+	    || { tail -20 $(TOP)/logs/extract_$(1).log; exit 1; }
+endef
+
+$(foreach corner,SS TT FF,$(TOP)/spef/9_route_$(corner).spef) &: $(call top_hashes,flow/extract_def.tcl $(TOP)/9_route.def $(TILE)/views/longan_tile.lef)
+	$(call extract_top,9_route)
 
 $(TOP)/final.def $(TOP)/final.odb $(TOP)/final.v &: \
     $(call top_stage,flow/top_eco.tcl flow/top_corners.tcl flow/corners.tcl $(TOP_PORT_SCRIPTS),$(TOP)/9_route.odb $(TOP)/spef/9_route_SS.spef $(TOP)/spef/9_route_FF.spef $(TOP_SDC) constraints/longan_shift.sdc $(TOP_FLAT_INPUTS))
@@ -242,8 +252,8 @@ top-route: $(TOP)/9_route.odb
 top-final: $(TOP)/final.def
 
 # Parasitics of the final top, for flat timing and the own checks
-$(foreach corner,SS TT FF,$(TOP)/spef/final_$(corner).spef) &: $(call top_stage,flow/extract.tcl,$(TOP)/final.odb)
-	$(call layout,$(TOP),$(TOP_SETTINGS),flow/extract.tcl,extract_final,$(TOP_ENV) EXTRACT_STAGE=final)
+$(foreach corner,SS TT FF,$(TOP)/spef/final_$(corner).spef) &: $(call top_hashes,flow/extract_def.tcl $(TOP)/final.def $(TILE)/views/longan_tile.lef)
+	$(call extract_top,final)
 top-spef: $(TOP)/spef/final_SS.spef
 
 # The tile's own GDS goes into the top's, each copy by its LEF abstract

@@ -138,7 +138,7 @@ set bank_ports {
 }
 set port_input_delay  480.0                    ;# ps, eq_ from the equalizer
 set port_output_delay 695.0                    ;# ps, soft_ to the demapper
-set port_hold_margin  5.0                      ;# ps at the ports, either reference
+set port_hold_margin  7.0                      ;# ps at the ports, either reference
 
 # GLOBAL ROUTE
 # Short nets in the control column and the banks crowd M2 and M3, so those
@@ -151,7 +151,7 @@ set layer_adjustments {
 # FILL AND ECO
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set extraction_rules rcx_patterns.rules        ;# in the platform folder
-set eco_hold_margin  5                         ;# ps, on extracted wires
-set eco_setup_margin 70                        ;# ps, what sign-off read worse on the broadcast
+set eco_hold_margin  7                         ;# ps, on extracted wires, which sign-off now reads alike
+set eco_setup_margin 70                        ;# ps, aimed well past the +30 ps that the top is held to
 set eco_slew_margin  25                        ;# percent of each slew limit
 

@@ -124,8 +124,16 @@ repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 $held_ports
 set_port_windows $eco_hold_margin $flat_reference 10_eco
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+
+# Hold repair comes after setup repair here, and with no setup margin of its
+# own it may spend what setup repair won on the same paths. It now keeps
+# every end it touches at this much setup slack. (Setup repair also mends the
+# hold that its own changes break, with no such margin: on the layout of
+# 961e7f7 that put a delay cell on eq_valid ahead of the south bank's clock
+# gates, 35 ps of their setup at SS, for a gating hold check at FF.)
+set eco_hold_setup_margin 35                   ;# ps, the job's +30 ps and 5 in hand
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
 set_dont_use [get_lib_cells $hold_cells]
 
 # SCAN SHIFT
@@ -136,7 +144,7 @@ read_sdc -mode shift $shift_sdc_file
 set_propagated_clock [all_clocks]
 report_tns_by_corner shift $reports/shift_timing.txt
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
 set_dont_use [get_lib_cells $hold_cells]
 report_tns_by_corner shift_repaired
 

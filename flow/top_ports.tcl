@@ -259,8 +259,19 @@ proc set_port_windows {hold_margin flat {label ""}} {
     set_output_delay {*}$::core_outside -max $idle_output $outputs
     set_output_delay {*}$::core_outside -min $idle_output $outputs
 
-    # Flat reference: setup at the slow corner, hold at the fast one
+    # One delay serves both corners of the session, so each entry is set for
+    # the corner where it binds (setup at slow, hold at fast) and must not be
+    # stricter than the block at the other. Counted from the tile's clk
+    # driver, the flat entries' offsets are those of their own corner: at the
+    # other corner an input's setup, an output's setup and an output's hold
+    # come out laxer than the block, or at fast setup, where slack is ample,
+    # stricter. An input's hold at slow would come out stricter by the
+    # difference of the two corners' delays from the driver to the register,
+    # about 40 ps, and repair padded ports for it (clock gates of the south
+    # bank at 961e7f7). So the flat reference bounds an input's hold through
+    # sign-off's reference at fast, lowered by what the flat one lies earlier.
     set lines {}
+    set own_early {}
     foreach {corner side} {slow max fast min} {
         set record [dict get $flat $corner]
         dict with record {}
@@ -274,33 +285,33 @@ proc set_port_windows {hold_margin flat {label ""}} {
             set late_offset [expr {$reference_late - $driver_late}]
         }
         lassign [clock_arrival_pair $pin $corner] early late
+        set flat_early [expr {$early + $early_offset}]
+        set flat_late [expr {$late + $late_offset}]
+        set own [own_reference $corner]
+        lassign [clock_arrival_pair $own $corner] own_early own_late
         if {$side eq "max"} {
             set input_delay [expr {$::port_input_delay + $late_offset}]
             set output_delay [expr {$::port_output_delay - $early_offset}]
+            set_input_delay -clock clk -reference_pin $pin -max $input_delay -add_delay $inputs
+            set_output_delay -clock clk -reference_pin $pin -max $output_delay -add_delay $outputs
+            set own_input $::port_input_delay
+            set own_output $::port_output_delay
         } else {
-            set input_delay [expr {$shift + $early_offset}]
+            set input_delay "-"
             set output_delay [expr {$shift - $late_offset}]
+            set_output_delay -clock clk -reference_pin $pin -min $output_delay -add_delay $outputs
+            set own_input [expr {$shift + min(0.0, $flat_early - $own_early)}]
+            set own_output $shift
         }
-        set_input_delay -clock clk -reference_pin $pin -$side $input_delay -add_delay $inputs
-        set_output_delay -clock clk -reference_pin $pin -$side $output_delay -add_delay $outputs
-        lappend lines [format "%s flat %s %s early %.1f late %.1f ps (flat session %.1f %.1f), eq_ %.1f, soft_ %.1f" \
-            $corner $side $reference [expr {$early + $early_offset}] [expr {$late + $late_offset}] \
-            $reference_early $reference_late $input_delay $output_delay]
+        lappend lines [format "%s flat %s %s early %.1f late %.1f ps (flat session %.1f %.1f), eq_ %s, soft_ %.1f" \
+            $corner $side $reference $flat_early $flat_late $reference_early $reference_late \
+            [expr {$input_delay eq "-" ? "through sign-off's" : [format %.1f $input_delay]}] $output_delay]
 
         # Sign-off's reference at the same corner
-        set own [own_reference $corner]
-        lassign [clock_arrival_pair $own $corner] early late
-        if {$side eq "max"} {
-            set input_delay $::port_input_delay
-            set output_delay $::port_output_delay
-        } else {
-            set input_delay $shift
-            set output_delay $shift
-        }
-        set_input_delay -clock clk -reference_pin $own -$side $input_delay -add_delay $inputs
-        set_output_delay -clock clk -reference_pin $own -$side $output_delay -add_delay $outputs
+        set_input_delay -clock clk -reference_pin $own -$side $own_input -add_delay $inputs
+        set_output_delay -clock clk -reference_pin $own -$side $own_output -add_delay $outputs
         lappend lines [format "%s sign-off %s %s early %.1f late %.1f ps, eq_ %.1f, soft_ %.1f" \
-            $corner $side [get_full_name $own] $early $late $input_delay $output_delay]
+            $corner $side [get_full_name $own] $own_early $own_late $own_input $own_output]
     }
     foreach line $lines { puts "top_ports: $line" }
     if {$label ne ""} {

@@ -35,6 +35,10 @@ if {$step eq "global"} {
     # slack and area together shrank cells and moved them to a slower
     # threshold on paths that met, and tripled the failing ends (runs record
     # "Top: setup repair on global routes").
+    # Area is priced low for this repair alone. At the default price it ended
+    # with ends still failing, by its own note that further steps gained less
+    # than they cost while the top had eight times its cells' area free.
+    set_opt_config -area_per_period 10
     repair_timing -setup -skip_last_gasp -skip_size_down -skip_vt_swap
 
     # The slim delay cells are freed for hold repair alone. Setup and slew
