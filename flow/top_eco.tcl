@@ -123,7 +123,7 @@ unset_case_analysis $held_ports
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 $held_ports
 set_port_windows $eco_hold_margin $flat_reference 10_eco
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_size_down
 
 # Hold repair comes after setup repair here, and with no setup margin of its
 # own it may spend what setup repair won on the same paths. It now keeps
@@ -133,8 +133,72 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 # gates, 35 ps of their setup at SS, for a gating hold check at FF.)
 set eco_hold_setup_margin 35                   ;# ps, the job's +30 ps and 5 in hand
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin -skip_size_down
 set_dont_use [get_lib_cells $hold_cells]
+
+# HOLD CELLS THAT SETUP PAYS FOR
+# Setup repair mends the hold that its own changes break, with no setup
+# margin, and earlier stages padded hold on estimated wires. A delay cell on
+# a path that now misses the setup margin is taken out again where hold at
+# both corners keeps its margin without it, if it is the one load of its
+# input net (else its loads would hang on the other branches too). Cells go
+# one at a time, worst setup first, so that two in a row are never both
+# taken on one reading. The step fails the stage if the block's worst setup
+# came out worse.
+proc path_slack {pin side scene} {
+    set ends [find_timing_paths -through $pin -path_delay $side -scenes $scene]
+    if {![llength $ends]} { return 1e9 }
+    sta::time_sta_ui [[lindex $ends 0] slack]
+}
+
+proc early_arrival {pin scene} {
+    sta::with_output_to_variable report [list report_arrival -scene $scene -digits 3 $pin]
+    if {![regexp {r ([-0-9.]+):[-0-9.]+ f ([-0-9.]+):} $report -> rise fall]} {
+        error "top_eco: no arrival at [get_full_name $pin]"
+    }
+    list $rise $fall
+}
+
+proc recover_hold_cells {setup_margin hold_margin} {
+    set candidates {}
+    foreach inst [get_cells -quiet hold*] {
+        if {![string match HB* [get_property $inst ref_name]]} continue
+        set output [get_pins -quiet [get_full_name $inst]/Y]
+        if {![llength $output]} continue
+        set input_net [get_nets -of_objects [get_pins [get_full_name $inst]/A]]
+        if {[llength [get_pins -quiet -of_objects $input_net -filter "direction == input"]] != 1} continue
+        set setup [path_slack $output max slow]
+        if {$setup < $setup_margin} { lappend candidates [list $setup [get_full_name $inst]] }
+    }
+    set removed {}
+    set worst_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+    foreach item [lsort -real -index 0 $candidates] {
+        set name [lindex $item 1]
+        set input [get_pins $name/A]
+        set output [get_pins $name/Y]
+        set keeps 1
+        foreach scene {slow fast} {
+            lassign [early_arrival $input $scene] input_rise input_fall
+            lassign [early_arrival $output $scene] output_rise output_fall
+            set delay [expr {max($output_rise - $input_rise, $output_fall - $input_fall)}]
+            if {[path_slack $output min $scene] - $delay < $hold_margin} { set keeps 0 }
+        }
+        if {!$keeps} continue
+        set setup [path_slack $output max slow]
+        # With no instance given the command takes out every buffer
+        set cell [get_cells $name]
+        if {[llength $cell] != 1} { error "top_eco: $name names [llength $cell] cells" }
+        remove_buffers $cell
+        if {[llength [get_cells -quiet $name]]} { error "top_eco: $name was not removed" }
+        lappend removed $name
+        puts [format "top_eco: took out %s, setup through it was %.1f ps" $name $setup]
+    }
+    set worst_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+    puts [format "top_eco: %d of %d delay cells under the setup margin taken out, worst setup %.1f to %.1f ps" \
+        [llength $removed] [llength $candidates] $worst_before $worst_after]
+    if {$worst_after < $worst_before - 0.5} { error "top_eco: taking out delay cells made the worst setup worse" }
+}
+recover_hold_cells $eco_hold_setup_margin $eco_hold_margin
 
 # SCAN SHIFT
 # Hold of the chains and of the scan ports is mended in shift. Its
@@ -144,7 +208,7 @@ read_sdc -mode shift $shift_sdc_file
 set_propagated_clock [all_clocks]
 report_tns_by_corner shift $reports/shift_timing.txt
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin -skip_size_down
 set_dont_use [get_lib_cells $hold_cells]
 report_tns_by_corner shift_repaired
 
