@@ -143,3 +143,15 @@ with the reason.
      - The tile's sign-off bench is a bench of the tile at its own ports. It replays, cycle by cycle, the inputs that the block's bench gave tiles 0 and 15 in every one of its twelve runs, compares every output in every cycle in which its valid is high with a tile model built on the reference model's arithmetic, and keeps the runs of the output rules. The block's bench stays the top's bench. RTL, layouts and limits are unchanged.
      - Tile function checks with the tile's bench alone: control mutants 16 of 20, all 29 of 30, lines and branches 100%; release 1.1.
      - closed: the tile gives SIGNOFF PASS under the release bars in release 1.1 (1690559, run "Release 1.1"), with control mutants 16 of 20 by its own bench (run "Tile bench at its own ports")
+   * - R22
+     - high
+     - The top's setup repair on global routes shrank cells and moved them to a slower threshold on paths that met: in the release run of 1.1 its first sizing step took 884 cells to a slower threshold and shrank 288, the failing ends rose from 43 to 116, and the repair stopped at -130.4 ps (repair table in runs record "Top: setup repair on global routes"). The ECO on extracted wires won most of it back, and release 1.1 closed the top at +4.4 ps, where earlier layouts had +37.1 ps. A second start showed the same cause in the ECO: the hold repair of scan shift, blind to functional setup, shrank a broadcast driver from ``CKINVDCx20`` to ``INVx2`` (-75.4 ps into tile 10).
+     - Setup repair on global routes only grows cells and adds buffers (``-skip_size_down -skip_vt_swap``), with area priced at 10; no repair of the ECO makes a cell smaller; hold repair in the ECO keeps 35 ps of setup; delay cells on paths under that margin come out again where hold keeps its margin. The top is extracted as sign-off extracts it, so the ECO mends what sign-off sees. The tile's repair, which showed the first step but took it back, was tried with the same rule and left as it was, since the rule cost it 0.1 ps of hold at FF.
+     - The repair's table of the build at 3ac0b60: 2,443 cells up, none down, no threshold changed; top sign-off's setup at SS; a second start from another placement seed through the ECO (runs record "Top: port windows from the measured references, extraction as sign-off's, and repair that spends no met slack").
+     - closed: top sign-off reads +38.1 ps of setup at SS at 3ac0b60 (``make signoff``), against +4.4 ps in release 1.1; a second start reads -1.5 ps, which stays open under release 1.2 in the README
+   * - R23
+     - high
+     - The top's port windows came from estimates: the flat reference as the tiles' pin arrival plus their mean latency from the tile's summary, sign-off's reference as the register nearest the mean with both corners loaded, and input hold from the late arrival, where the timer counts it from the early one. On the layout with the repair of R22 they were up to 12 ps off, and the ports, which the repair pads to exactly their margin, missed: sign-off read -4.3 ps of hold at FF on ``eq_data[293]`` (trial in runs record "Top: setup repair on global routes").
+     - After the clock tree and before the ECO, the stage reads its netlist and parasitics flat beside the tiles' routed ones in a session of its own, where the SDC picks its reference as the own flat check does, and gives each port a delay from that reference (through the driver of its tile's clk pin) and one from sign-off's reference measured corner by corner; the timer takes the strictest. An input's hold reaches the flat reference through sign-off's, since one delay serves both corners.
+     - ``make port-reference-table``: the ECO's flat reference against the flat check's on the finished top; sign-off hold at FF in both modes; own flat timing.
+     - closed: the ECO's flat reference is within 0.6 ps of the flat check's at both corners, top sign-off reads +7.8 ps of hold at FF in both modes and the flat check +7.8 ps (3ac0b60)

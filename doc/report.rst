@@ -9,6 +9,10 @@ its own bench at its ports, and then the top give SIGNOFF PASS, and every
 own check passes. The hand-off's copy of this report was written before the
 top's verdict.
 
+Release 1.2 is not cut. Its timing tables below (top and flat) come from
+``make signoff`` and the own checks on the build of 3ac0b60, where the top's
+flow was reworked; the rest of this report is release 1.1's.
+
 Each figure names one of these runs. All were made on one build of both
 levels from a clean checkout of 01965c4. Releases 1.0 (de49e48) and 1.1
 (1690559) rebuilt the same layouts, and their runs read the same timing and
@@ -61,31 +65,37 @@ every case.
      - tile sign-off
    * - top, tiles by their views
      - func
-     - +4.4 ps
-     - +5.7 ps
-     - setup ``u_broadcast.coef[32]`` to ``u_tile_10``, hold ``eq_data[318]`` to the south bank
-     - top sign-off
+     - +38.1 ps
+     - +7.8 ps
+     - setup ``eq_data[268]`` to ``u_in_bank.g_lane[8]``, hold ``u_bridge.freq_init[0]`` to the scan-in of ``u_broadcast.reset_n_q``
+     - top sign-off at 3ac0b60
    * - top, tiles by their views
      - shift
-     - +689.6 ps
-     - +3.0 ps
-     - setup on the crossing from ``cfg_clk``, hold ``scan_in[87]`` to ``u_tile_10``
-     - top sign-off
+     - +686.0 ps
+     - +7.8 ps
+     - setup on the crossing from ``cfg_clk`` (``u_regs.a_init_im[3]``), hold as in func
+     - top sign-off at 3ac0b60
 
-At the top the ``soft_`` outputs meet with +92.8 ps of setup at SS and
-+67.8 ps of hold at FF (top sign-off).
+The top's rows are those of ``make signoff`` at 3ac0b60, on the layout of
+the measured port windows, the extraction as sign-off's and repairs that
+spend no met slack (runs record "Top: port windows from the measured
+references, extraction as sign-off's, and repair that spends no met slack").
+Release 1.1 read +4.4 / +5.7 ps in func and +689.6 / +3.0 ps in shift. The
+tile's rows are unchanged. A second start of the same top flow from another
+placement seed reads -1.5 ps of setup at SS (``eq_valid`` into a south-bank
+clock gate), so this layout is not released.
 
 Flat
 ~~~~
 
 Both levels' routed netlists are timed together, each tile with its own
-parasitics under its instance path (own flat timing check). 166 drivers have
-no parasitics. Each is the carry output of a full adder that drives nothing
-(10 in each tile and 6 in the top), and the check fails on any driver
-without parasitics that has a load (checks of 5ab5f20's working tree on the
-release build). The timing tool's report was seen to leave out a loaded
-driver whose block-side wire is missing while the top's wire from the block
-pin reaches the load, so a missing wire there can go uncounted.
+parasitics under its instance path (own flat timing check on the build of
+3ac0b60; the top's parasitics come from its extraction in OpenROAD, the
+tile's from the router's). 169 drivers have no parasitics, none with a load,
+and the check fails on any driver without parasitics that has a load. The
+own check ``net_parasitics`` reads every loaded net of each level's routed
+netlist against that level's SPEF: 35,532 in the tile and 46,237 in the top,
+all annotated at SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -97,19 +107,19 @@ pin reaches the load, so a missing wire there can go uncounted.
    * - func
      - SS
      - +21.2 ps
-     - +22.1 ps
+     - +20.8 ps
    * - func
      - FF
-     - +196.7 ps
-     - +7.2 ps
+     - +188.6 ps
+     - +7.8 ps
    * - shift
      - SS
-     - +682.1 ps
-     - +22.1 ps
+     - +685.9 ps
+     - +20.8 ps
    * - shift
      - FF
-     - +857.6 ps
-     - +7.2 ps
+     - +858.4 ps
+     - +7.8 ps
 
 Worst path of each group in functional mode, flat. A crossing is bounded at
 1.0 ns and has no hold check.
@@ -123,52 +133,49 @@ Worst path of each group in functional mode, flat. A crossing is bounded at
      - hold at FF
      - path
    * - input to register, ``eq_``
-     - +73.9 ps
-     - ``eq_data[277]`` to ``u_in_bank.g_lane[8]``
-     - +19.4 ps
-     - ``eq_data[317]`` to ``u_in_bank.g_lane[9]``
+     - +36.7 ps
+     - ``eq_data[268]`` to ``u_in_bank.g_lane[8]``
+     - +25.2 ps
+     - ``eq_data[310]`` to ``u_in_bank.g_lane[9]``
    * - input to register, ``reg_``
-     - +1,140.2 ps
-     - ``reg_addr[11]`` to ``u_regs.reg_rdata``
+     - +1,158.9 ps
+     - ``reg_addr[10]`` to ``u_regs.reg_rdata``
      - +11.5 ps
-     - ``reg_wdata[8]`` to ``u_regs.lane_mask``
+     - ``reg_wdata[17]`` to ``u_regs.a_init_im``
    * - register to register
      - +21.2 ps
-     - inside ``u_tile_4``, ``u_error.cos_10`` to ``w_im_11``
-     - +9.7 ps
-     - ``u_out_bank`` scan path inside lane 12
+     - inside ``u_tile_0``, ``u_error.cos_10`` to ``w_im_11``
+     - +7.8 ps
+     - ``u_bridge.freq_init[0]`` to the scan-in of ``u_broadcast.reset_n_q``
    * - register to output, ``soft_``
-     - +24.5 ps
-     - ``u_out_bank.g_lane[13]`` to ``soft_data[326]``
-     - +7.2 ps
-     - ``u_out_bank.g_lane[7]`` to ``soft_data[189]``
+     - +36.2 ps
+     - ``u_out_bank.g_lane[6]`` to ``soft_data[161]``
+     - +11.1 ps
+     - ``u_out_bank.g_lane[13]`` to ``soft_data[318]``
    * - register to output, ``reg_``
-     - +1,606.5 ps
-     - ``u_regs.reg_rdata[12]``
-     - +61.1 ps
+     - +1,599.8 ps
+     - ``u_regs.reg_ack``
+     - +62.1 ps
      - ``u_regs.reg_rdata[24]``
    * - crossing, ``clk`` to ``cfg_clk``
-     - +772.0 ps
-     - ``u_bridge.snap_coef`` to ``u_regs.snap_coef``
+     - +780.8 ps
+     - ``u_bridge.snap_defaults`` to ``u_regs.snap_defaults``
      -
      -
    * - crossing, ``cfg_clk`` to ``clk``
-     - +682.2 ps
+     - +685.9 ps
      - ``u_regs.a_init_im`` to ``u_bridge.a_init_im``
      -
      -
 
-The top's own run reads +4.4 ps on the broadcast into tile 10 where the flat
-check reads more than +21.2 ps, because the tile's view lumps the path from
-its pin to the register into one setup arc at the view's own input slews.
-The ``soft_`` outputs read +92.8 ps at the top and +24.5 ps flat. Both
-count the budget from the register nearest the mean clock arrival, but the
-top sees only its own registers and picks one in the south bank
-(``u_in_bank.g_lane[12].lane_data[7]``), while the flat check picks a tile
-register. The south bank clocks later than the tiles' mean, and it shares
-the top's own clock branch with the north bank, so the top's check also
-gets more common path credit. The flat figure is the one that integration
-sees (Longan-PPT specification, north bank window).
+The top's flow now sets the port windows from both references, the flat
+block's (a tile register at the mean clock arrival of all registers) and
+sign-off's (the top's own register nearest the mean of the top's), measured
+on the layout, and the timer takes the strictest of them; the flat check's
+references lie within 0.6 ps of those the flow used (runs record "Top: port
+windows from the measured references, extraction as sign-off's, and repair
+that spends no met slack"). Release 1.1's figures were +4.4 ps of setup at
+the top and +24.5 ps on the ``soft_`` outputs flat.
 
 Power
 -----

@@ -499,3 +499,47 @@ from a run of the present history.
      - 0 judged in the windows drawn
      - layouts identical to release 1.0, every own check and the hand-off SDC check passed
      - release-1.1
+   * - top, port windows from the flat reference and repair that only grows cells, first build
+     - 961e7f7
+     - top
+     - sign-off --only timing
+     - +7.5
+     - 0
+     - +12.1
+     - 0
+     - not run
+     - tile unchanged; the router's extraction read the long buses 20 to 25 ps faster than sign-off's
+     - top-port-windows
+   * - top, extraction as sign-off's, input hold bound through sign-off's reference, priced setup repair on global routes, ECO that shrinks no cell
+     - 3ac0b60
+     - top
+     - make signoff (top part run alone after the tile's), own checks
+     - +38.1
+     - 0
+     - +7.8
+     - 0
+     - 0 judged in the 404 windows drawn
+     - flat +21.2 / hold +7.8, port references within 0.6 ps of the flat check's
+     - top-port-windows
+   * - top, second start (placement seed 2), same flow
+     - (3ac0b60)
+     - top
+     - sign-off --only timing
+     - -1.5
+     - -2.7
+     - +4.3
+     - 0
+     - not run
+     - eq_valid into a south-bank clock gate; 39.6 ps from the first start
+     - top-port-windows
+   * - tile, setup repair that only grows cells (trials, not taken)
+     - (3ac0b60)
+     - tile
+     - sign-off --only timing
+     - +14.5, +15.1
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - hold 0.1 ps under release 1.1's +10.1 ps
+     - top-port-windows
