@@ -94,7 +94,7 @@ parasitics under its instance path (own flat timing check on the build of
 tile's from the router's). 169 drivers have no parasitics, none with a load,
 and the check fails on any driver without parasitics that has a load. The
 own check ``net_parasitics`` reads every loaded net of each level's routed
-netlist against that level's SPEF: 35,532 in the tile and 46,237 in the top,
+netlist against that level's SPEF: 35,532 in the tile and 46,315 in the top,
 all annotated at SS, TT and FF.
 
 .. list-table::

@@ -14,16 +14,90 @@ ports and registers are in `doc/interface.rst`.
 
 ![The routed top: sixteen tiles in ring order, the control column on the west edge](doc/top.png)
 
-The picture is drawn by `make pictures` from the routed top.
+The picture is drawn by `make pictures` from the routed top at 3ac0b60.
 
 ## Status
 
-**Signed off.** Release 1.1 (1690559) gives `SIGNOFF PASS` at the tile and
-then at the top under the release bars, every own check passes, and the
-hand-off was rebuilt with its SDC check passing. The top's release run was
-killed once for memory, beside other runs, and passed when run again alone
-on the same build (`runs/release-1.1.rst`). `signoff/pending` holds no row.
-What the sign-off checks leave out is listed under Release 1.1.
+**Release 1.1 (1690559) is the signed-off release. Release 1.2 is not cut.**
+The top's flow was reworked for release 1.2 (port windows from the
+references measured on the layout, extraction as sign-off extracts, and
+repairs that spend no met slack), and `make signoff` on its layout at
+3ac0b60 gives `SIGNOFF PASS longan_tile: 27 passed` and `SIGNOFF PASS longan: 29 passed`,
+with the top's setup at SS at +38.1 ps and hold at FF at +7.8 ps in both
+modes (release 1.1: +4.4, +5.7 and +3.0 ps). A second start of the same top
+flow from another placement seed reads -1.5 ps of setup, 39.6 ps apart; its
+cause is read but not mended, and the release run was not made in this
+session (`runs/top-port-windows.rst`, `runs/release-1.2.rst`).
+`signoff/pending` holds no row.
+
+## Release 1.2: not cut
+
+Release 1.2 is meant to win back the top's setup margin at its cause. What
+changed since release 1.1, with no change to the RTL, a model, a test case,
+a bench or a limit (the benches are locked and `signoff lock` passes):
+
+- **Port windows from the layout's own references.** After the clock tree
+  and again before the ECO, the top's stage reads its netlist and
+  parasitics flat beside the tiles' routed ones, in a session of its own,
+  where the SDC picks the port budgets' reference as the own flat timing
+  check does. Each port then gets a delay from that flat reference and one
+  from sign-off's reference (the top's register nearest the mean, corner by
+  corner), and the timer takes the strictest. `make port-reference-table`
+  sets the ECO's flat reference beside the flat check's on the finished
+  top: they agree within 0.6 ps at both corners and on both sides (`runs/top-port-windows.rst`).
+- **Repairs that spend no met slack.** Setup repair on global routes only
+  grows cells and adds buffers, with area priced low; no repair of the ECO
+  makes a cell smaller; hold repair in the ECO keeps 35 ps of setup; delay
+  cells on paths under that margin come out again where hold keeps its
+  margin. The tile's repair was tried with the same rule, which gained 3.4
+  to 4.0 ps of setup and cost 0.1 ps of hold against 1.1's +10.1 ps, so the
+  tile was left as it was.
+- **Extraction as sign-off's.** The router's own extraction read the top's
+  long buses 20 to 25 ps faster than the sign-off command's, and the flow's
+  timer, given that command's parasitics, agreed with it within 0.3 ps. The
+  top is now extracted in OpenROAD from its DEF with the kit's rules and via
+  resistance (`tools/README.rst`).
+- **Loaded nets without parasitics.** The own check `net_parasitics`
+  (tile and top) takes every net with a load in the level's routed netlist
+  and fails if the level's SPEF lacks it at any corner; its self-test fails
+  on the annotation fixture's block, whose loaded output has no wire. On this
+  build: tile 35,532 loaded nets, top 46,315, all annotated at SS, TT
+  and FF. This closes the gap of release 1.1's note, in which the timing
+  tool's report could leave out a loaded driver whose tile-side wire was
+  missing: such a wire is now missing from the tile's own SPEF, which this
+  check reads.
+- **Release order.** `make release` now runs the top's sign-off after the
+  tile's and the own checks, and builds the hand-off last, with each level's
+  `report.json` from the sign-off command in it.
+
+| figure | release 1.1 | `make signoff` at 3ac0b60 | job's target |
+|---|---|---|---|
+| top sign-off, func setup at SS | +4.4 ps | +38.1 ps | >= +30 ps |
+| top sign-off, func / shift hold at FF | +5.7 / +3.0 ps | +7.8 / +7.8 ps | >= +5.7 / +3.0 ps |
+| tile sign-off, setup / hold | +11.1 / +10.1 ps | +11.1 / +10.1 ps (tile unchanged) | no worse |
+| own flat timing, setup / soft_ / hold func, shift | +21.2 / +24.5 / +7.2, +7.2 ps | +21.2 / +36.2 / +7.8, +7.8 ps | >= +21.2 / +20 / +5 ps |
+| top's own cell area | 5,082.6 um2 | 5,294.1 um2 | reported |
+| block power at TT on the workload | 382.4 mW | 383.8 mW | reported |
+| block half-rate power | 58.16% | 58.12% | <= 60% |
+| top's second start, func setup at SS | not run | -1.5 ps (placement seed 2) | within 15 ps of the first |
+
+Open, and why:
+
+- **The second start.** With placement seed 2 the same flow reads -1.5 ps
+  of setup at SS on `eq_valid` into the clock gate of the south bank's lane
+  10, against +38.1 ps. `eq_valid` enables the bank's sixteen clock gates,
+  which take their clock about 120 ps before the registers behind them, and
+  also reaches those registers, whose hold wants delay; in the second start a
+  delay cell for that hold stands on the port's own net, ahead of both. The
+  broadcast into tile 10 also reads +22.4 ps there, against more than +50.
+  Hold padding on the branch to the registers alone, or a tree for
+  `eq_valid` from the middle of the bank, would act on the first cause; neither
+  was tried.
+- **Release 1.2** itself: `make release` from a clean clone was not run.
+  The record run above ended late in the session, a release run takes about
+  three hours alone on the machine, and the second start's spread has a
+  cause read but no mend. The target table below gives release 1.1's figures
+  except where a row names 3ac0b60.
 
 ## Release 1.1
 
@@ -93,7 +167,9 @@ Still open, though no check fails on them:
 - 27 of the tile's 98 DRC windows and 1,217 of the top's 2,016 were in none
   of the three draws.
 - The flat timing check's count of drivers without parasitics can miss one
-  whose wire is missing on the tile's side (above).
+  whose wire is missing on the tile's side (above). Since then the own check
+  `net_parasitics` reads every loaded net against its level's SPEF (Release
+  1.2 above).
 - CI takes about 37 minutes against an aim of about 20.
 
 The top's setup margin of +4.4 ps, against +37.1 ps at 95bce81, comes from
@@ -170,7 +246,8 @@ Open, with its reason:
 ## Targets
 
 Every figure is from release 1.1 (`make release` at 1690559) unless it
-says otherwise. Its layouts are identical to those of release 1.0 (de49e48)
+names 3ac0b60, whose figures come from `make signoff` and the own checks on
+the build of that commit (runs record "Release 1.2"). Its layouts are identical to those of release 1.0 (de49e48)
 and of the release run at 01965c4, and the layout and timing figures of the
 three runs agree.
 Figures of the sign-off command come from its runs on the tile and on the
@@ -182,20 +259,20 @@ not build products.
 
 | target | limit | measured | source | status |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 32 ps uncertainty | slack >= 0 at 1,070 ps | tile +11.1 ps; top +4.4 ps (broadcast into tile 10); flat across both levels +21.2 ps, soft_ outputs +24.5 ps | tile and top sign-off; own flat timing | closed |
-| hold at FF, 10 ps uncertainty | slack >= 0 | tile +10.1 ps; top +5.7 ps func, +3.0 ps shift; flat +7.2 ps in both modes | as above | closed |
+| setup at SS, 5% OCV, 32 ps uncertainty | slack >= 0 at 1,070 ps | tile +11.1 ps; top +38.1 ps (`eq_data[268]` into the south bank) at 3ac0b60, +4.4 ps in release 1.1; flat across both levels +21.2 ps, soft_ outputs +36.2 ps at 3ac0b60 | tile and top sign-off; own flat timing | closed |
+| hold at FF, 10 ps uncertainty | slack >= 0 | tile +10.1 ps; top +7.8 ps in func and shift at 3ac0b60 (release 1.1: +5.7, +3.0 ps); flat +7.8 ps in both modes at 3ac0b60 | as above | closed |
 | configuration clock | 250 MHz, 120 ps | met in the top's timing, crossings bounded at 1.0 ns | top sign-off | closed |
 | port budgets | eq_ 480 ps in, soft_ 695 ps out, reg_ 2.0 ns | met at the top and flat, port registers within the sign-off's bound of their mean | top sign-off; own flat timing | closed |
-| core skew, flat | <= 100 ps | 40.0 ps over 75,131 registers | own clock check | closed |
-| mean insertion delay, flat | 595 ps | 593.2 ps at SS (tolerance 10 ps, Longan-PPT specification, insertion delay) | own clock check | closed |
+| core skew, flat | <= 100 ps | 47.8 ps over 75,131 registers at 3ac0b60 (release 1.1: 40.0 ps) | own clock check | closed |
+| mean insertion delay, flat | 595 ps | 592.4 ps at SS at 3ac0b60 (tolerance 10 ps, Longan-PPT specification, insertion delay) | own clock check | closed |
 | tile clock tree | <= 280 ps, skew <= 50 ps | 154.1 ps, 20.5 ps | tile sign-off | closed |
-| port banks | within 25 ps of each bank's mean | south 11.9 ps, north 17.7 ps | own clock check | closed |
+| port banks | within 25 ps of each bank's mean | south 17.1 ps, north 14.5 ps at 3ac0b60 | own clock check | closed |
 | tile utilization | 58% routed | 57.8% | tile sign-off, own check | closed |
 | channels between tiles | <= 12 um | 11.98 um | own check | closed |
 | routing layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | as set | routing checks of both sign-off runs | closed |
 | static IR drop | 0.6% tile, 2.4% top | tile 0.45%; top 1.99% VDD, 2.01% VSS | tile and top sign-off | closed |
-| SLVT share | <= 35% of cells | tile 18.1%, top 10.2%, both levels 17.5% | own check | closed |
-| idle and half-rate power | <= 15% and <= 60% of full load, whole block | block 3.70% and 58.16% (sixteen tiles 3.36% and 57.15%, the top's own cells 6.8% and 67.6%), zero-delay activity, so glitch power left out | own block power check | closed |
+| SLVT share | <= 35% of cells | tile 18.1%, top 7.1%, both levels 17.3% at 3ac0b60 (release 1.1: top 10.2%, both 17.5%) | own check | closed |
+| idle and half-rate power | <= 15% and <= 60% of full load, whole block | block 3.69% and 58.12% at 3ac0b60 (release 1.1: 3.70% and 58.16%; sixteen tiles 3.36% and 57.15%), zero-delay activity, so glitch power left out | own block power check | closed |
 | flops behind clock gates | >= 92% | tile 98.74%, top 96.51% | own check | closed |
 | operand isolation | no toggles in an unselected lane's error unit or a disabled phase | 0 in the unit, its input logic and both rotators | own check | closed |
 | throughput | 16 symbols per cycle | 16 on the block's bench, 1 a tile on the tile's bench | bench workload of each sign-off run | closed |
