@@ -294,16 +294,31 @@ top-views: $(TOP_VIEWS)
 top-handoff: $(TOP_HANDOFF)
 
 # CHECKS
-# The target check must fail on a pin put on the wrong edge, for that reason alone
-check-targets-selftest:
-	@mkdir -p $(TILE)
-	@$(PYTHON) flow/check_targets.py tests/fixtures/targets_pin_on_wrong_edge.json $(TILE_SETTINGS) \
-	    > $(TILE)/check_targets_selftest.txt; status=$$?; cat $(TILE)/check_targets_selftest.txt; \
+# Both levels' placed databases against their settings and the specification,
+# with every rule of the target check
+check-targets: tile-check-targets top-check-targets
+
+# The target check runs every rule on each fixture and must fail on its one
+# fault, for that reason alone: a tile's pin on the wrong edge, and at the top
+# a tile left unmirrored where its ring runs west.
+TILE_TARGETS_FAULT := pin in_data\[5\] on the north edge, planned south
+TOP_TARGETS_FAULT  := u_tile_5 is R0, planned MY
+
+# $(call targets_selftest,FIXTURE,SETTINGS,OUTPUT,FAILING LINE)
+define targets_selftest
+	@mkdir -p $(dir $(3))
+	@$(PYTHON) flow/check_targets.py $(1) $(2) > $(3); status=$$?; cat $(3); \
 	test $$status -eq 1 \
-	    && test "$$(grep -c '^FAIL' $(TILE)/check_targets_selftest.txt)" -eq 1 \
-	    && grep -q '^FAIL pin in_data\[5\] on the north edge, planned south$$' $(TILE)/check_targets_selftest.txt \
-	    || { echo "check-targets-selftest: the checker did not catch the misplaced pin"; exit 1; }
-	@echo "check-targets-selftest: 1 passed, 0 failed"
+	    && test "$$(grep -c '^FAIL' $(3))" -eq 1 \
+	    && grep -q '^FAIL $(4)$$' $(3) \
+	    && grep -q ' not run: none$$' $(3) \
+	    || { echo "check-targets-selftest: the checker did not catch the fault of $(1)"; exit 1; }
+endef
+
+check-targets-selftest:
+	$(call targets_selftest,tests/fixtures/targets_pin_on_wrong_edge.json,$(TILE_SETTINGS),$(TILE)/check_targets_selftest.txt,$(TILE_TARGETS_FAULT))
+	$(call targets_selftest,tests/fixtures/targets_tile_not_mirrored.json,$(TOP_SETTINGS),$(TOP)/check_targets_selftest.txt,$(TOP_TARGETS_FAULT))
+	@echo "check-targets-selftest: 2 passed, 0 failed"
 
 # BUMP MAP
 # The [power] sources of the top's sign-off configuration must be the ones
@@ -334,7 +349,7 @@ tile-equivalence-placed: $(TILE)/prove_placed/prove.log
 SIGNOFF ?= signoff
 CI      := $(BUILD)/ci
 
-ci-flow: tile-equivalence-placed tile-check-targets check-targets-selftest ci-early-tile ci-early-top
+ci-flow: tile-equivalence-placed tile-check-targets check-targets-selftest ci-top-targets ci-early-tile ci-early-top
 	@echo "ci-flow: placed, proved and checked"
 
 ci-early-tile: $(TILE)/6_detail_place.odb
@@ -346,7 +361,37 @@ $(CI)/top/synth.v: $(call top_hashes,$(RTL) $(TOP_SDC) tools/synth.tcl)
 ci-early-top: $(CI)/top/synth.v
 	$(SIGNOFF) run signoff/longan.toml --early $< --out $(CI)/early_top -D tile=$(CI)/no_tile -j $(THREADS)
 
-.PHONY: FORCE check-targets-selftest ci-flow ci-early-tile ci-early-top tile-equivalence-placed \
+# The top's floorplan and power grid on that netlist, around an abstract of
+# the placed tile, which already has the tile's final outline and pins. This
+# database answers the target check's rules on pins, layers, keep-outs, the
+# tiles and the settings. Its cells are not placed and not yet in chains, so
+# the rules on utilization, cells in the halo, regions, chains and
+# synchronizers are left to check-targets on the placed top, in make signoff
+# and make release.
+CI_TOP       := $(CI)/top
+CI_TILE_LEF  := $(CI)/tile/longan_tile.lef
+CI_TOP_RULES := pins,layers,keepouts,macros,plan
+CI_TOP_ENV   := BLOCK_LEFS='$(CI_TILE_LEF)'
+ci_top_stage  = $(call top_hashes,$(1) $(LAYOUT_COMMON) $(TOP_SETTINGS) $(2))
+
+$(CI_TILE_LEF): $(call tile_stage,flow/abstract.tcl,$(TILE)/6_detail_place.odb)
+	$(call layout,$(TILE),$(TILE_SETTINGS),flow/abstract.tcl,abstract,ABSTRACT_STAGE=6_detail_place ABSTRACT_OUT='$@')
+
+$(CI_TOP)/1_floorplan.odb: $(call ci_top_stage,flow/floorplan.tcl,$(CI_TOP)/synth.v $(TOP_SDC) $(CI_TILE_LEF))
+	$(call layout,$(CI_TOP),$(TOP_SETTINGS),flow/floorplan.tcl,1_floorplan,$(CI_TOP_ENV))
+
+$(CI_TOP)/2_pdn.odb: $(call ci_top_stage,flow/pdn.tcl,$(CI_TOP)/1_floorplan.odb)
+	$(call layout,$(CI_TOP),$(TOP_SETTINGS),flow/pdn.tcl,2_pdn,$(CI_TOP_ENV))
+
+$(CI_TOP)/targets.json: $(call ci_top_stage,flow/dump_targets.tcl,$(CI_TOP)/2_pdn.odb)
+	$(call layout,$(CI_TOP),$(TOP_SETTINGS),flow/dump_targets.tcl,dump_targets,$(CI_TOP_ENV) STAGE=2_pdn)
+
+ci-top-targets: $(CI_TOP)/targets.json
+	$(PYTHON) flow/check_targets.py $< $(TOP_SETTINGS) --rules $(CI_TOP_RULES)
+	@echo "ci-top-targets: the rules not run here need the placed top, and make check-targets runs them in make signoff and make release"
+
+.PHONY: FORCE check-targets check-targets-selftest ci-flow ci-early-tile ci-early-top ci-top-targets \
+    tile-equivalence-placed \
     tile-synth tile-floorplan tile-pdn tile-scan-swap tile-global-place tile-scan-stitch tile-place \
     tile-timing tile-views tile-check-targets tile-equivalence \
     tile-cts tile-route tile-eco tile-final tile-gds tile-handoff \
@@ -361,10 +406,11 @@ ci-early-top: $(CI)/top/synth.v
 
 # TEST COMMAND
 # The cases must be current, the model's own tests pass, the design and the
-# bench pass sign-off with coverage and the mutants, and the tile's flow
-# places, proves and checks. The steps run in three lanes side by side, and
-# the steps of a lane one after another, each on its lane's threads. The
-# lanes' threads add up to the 15 cores of the CI machine.
+# bench pass sign-off with coverage and the mutants, the tile's flow places,
+# proves and checks, and the top's floorplan is checked. The steps run in
+# three lanes side by side, and the steps of a lane one after another, each
+# on its lane's threads. The lanes' threads add up to the 15 cores of the CI
+# machine.
 
 # The mutants set the CI's length. The sign-off command builds their proof
 # model on one core for ten to twelve minutes and judges the survivors one
@@ -372,7 +418,7 @@ ci-early-top: $(CI)/top/synth.v
 # lane gets all cores but the two that the other lanes need to end well
 # within that time.
 CI_STEPS := $(CI)/steps.txt
-CI_LANES := ci-lane-function ci-lane-tile ci-lane-checks
+CI_LANES := ci-lane-function ci-lane-layout ci-lane-checks
 
 # A step is a make of its own, serial and with its lane's thread count,
 # which then holds for every tool in it. Its line in CI_STEPS gives the
@@ -390,19 +436,22 @@ endef
 ci-lane-function:
 	$(call ci_step,function,13,ci-function)
 
-ci-lane-tile:
+# The top's steps share this lane with the tile's, because the top's floorplan
+# needs the placed tile, and two lanes must never stamp the same inputs at once.
+ci-lane-layout:
 	$(call ci_step,tile_place,1,tile-place)
 	$(call ci_step,tile_proof,1,tile-equivalence-placed)
 	$(call ci_step,target_check,1,tile-check-targets check-targets-selftest)
+	$(call ci_step,top_synthesis,1,$(CI)/top/synth.v)
+	$(call ci_step,top_targets,1,ci-top-targets)
 	$(call ci_step,early_tile,1,ci-early-tile)
+	$(call ci_step,early_top,1,ci-early-top)
 
 ci-lane-checks:
 	$(call ci_step,cases,1,check-cases)
 	$(call ci_step,bump_map,1,check-bumps)
 	$(call ci_step,model_tests,1,model-test)
 	$(call ci_step,check_selftests,1,own-checks-selftest)
-	$(call ci_step,top_synthesis,1,$(CI)/top/synth.v)
-	$(call ci_step,early_top,1,ci-early-top)
 
 # Every lane runs to its end, so that the summary lists all failures.
 ci:
@@ -429,7 +478,8 @@ ci-function: tile-traces
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on the tile and
-# then the top, and the own checks. A failure here is the next work.
+# then the top, the own checks, and the target check of both placed levels
+# with every rule. A failure here is the next work.
 # Each part runs even when one before it fails, so that one run gives
 # every verdict, and the target fails if any part failed.
 signoff: tile-handoff top-gds top-spef tile-traces
@@ -437,6 +487,7 @@ signoff: tile-handoff top-gds top-spef tile-traces
 	$(SIGNOFF) run --record signoff/longan_tile.toml || status=1; \
 	$(SIGNOFF) run --record signoff/longan.toml || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k check-targets || status=1; \
 	exit $$status
 
 .PHONY: ci ci-function signoff $(CI_LANES)
@@ -509,14 +560,16 @@ check-handoff-sdc-selftest:
 
 # RELEASE
 # Every level from its sources, then the sign-off command under the release
-# bars on the tile, with the own checks and the hand-off beside it, and then
-# on the top, which reads the tile's verdict. The figures are compared with
+# bars on the tile, with the own checks beside it, the target check of both
+# placed levels, and the sign-off command on the top, which reads the tile's
+# verdict. The figures are compared with
 # runs/signoff.csv, which a release cannot write. The hand-off is built from
 # the same layouts whatever the verdicts, and the target fails if any part
 # failed.
 release: tile-handoff top-gds top-spef tile-traces
 	status=0; \
 	$(MAKE) -k -j2 release-tile own-checks || status=1; \
+	$(MAKE) -k check-targets || status=1; \
 	$(SIGNOFF) run --release signoff/longan.toml || status=1; \
 	$(MAKE) release-handoff || status=1; \
 	exit $$status

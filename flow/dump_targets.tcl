@@ -29,6 +29,8 @@ set cell_area 0.0
 set macro_area 0.0
 set flops 0
 set scan_flops 0
+set unplaced 0
+set synchronizers {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
@@ -36,9 +38,15 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
+    if {![$inst isPlaced]} { incr unplaced }
     if {[$master getType] ne "CORE_SPACER"} { set cell_area [expr {$cell_area + $area}] }
     set name [$master getName]
-    if {[regexp {^(DFF|SDF)} $name]} { incr flops }
+    if {[regexp {^(DFF|SDF)} $name]} {
+        incr flops
+        if {[regexp {u_sync[^.]*\.sync_q\[0\]} [string map {\\ {}} [$inst getName]]]} {
+            lappend synchronizers [json_string [$inst getName]]
+        }
+    }
     if {[string match SDF* $name]} { incr scan_flops }
 }
 set core_area [expr {[$core dx] * [$core dy] / ($dbu * $dbu)}]
@@ -95,9 +103,10 @@ proc clearance {box} {
     return $least
 }
 
+# Cells not yet placed have no place to measure
 set cell_clearance -1
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
     set gap [clearance [$inst getBBox]]
     if {$gap >= 0 && ($cell_clearance < 0 || $gap < $cell_clearance)} { set cell_clearance $gap }
 }
@@ -223,8 +232,10 @@ set facts [json_object [list \
     macro_area_um2 [json_number $macro_area] \
     utilization [json_number [expr {($cell_area + $macro_area) / $core_area}]] \
     cell_utilization [json_number [expr {$cell_area / ($core_area - $macro_area)}]] \
+    unplaced_cells $unplaced \
     flops $flops \
     scan_flops $scan_flops \
+    synchronizers [json_list $synchronizers] \
     pins [json_list $pins] \
     supply_pins [json_list $supply_pins] \
     macros [json_list $macros] \
