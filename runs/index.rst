@@ -543,3 +543,14 @@ from a run of the present history.
      - not run
      - hold 0.1 ps under release 1.1's +10.1 ps
      - top-port-windows
+   * - top target check, first run on the placed top, and CI's on the top's floorplan
+     - 233dc50
+     - top
+     - detailed placement; CI floorplan and power grid
+     - not read
+     -
+     - not read
+     -
+     -
+     - 18,099 cells synthesized; every rule passed (2,637 checks), CI's five rules passed (2,603)
+     - top-targets

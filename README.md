@@ -255,7 +255,8 @@ top (the tiles by their views), the others from the project's own checks
 (`make own-checks`, `checks/`), which cover what the command does not
 measure. The files under `tests/fixtures/` with DEF, SPEF and netlist
 suffixes are small hand-written bad inputs for the own checks' self-tests,
-not build products.
+and the JSON files are small sets of layout facts with one fault each for
+the target check's self-test, not build products.
 
 | target | limit | measured | source | status |
 |---|---|---|---|---|
@@ -269,7 +270,7 @@ not build products.
 | port banks | within 25 ps of each bank's mean | south 17.1 ps, north 14.5 ps at 3ac0b60 | own clock check | closed |
 | tile utilization | 58% routed | 57.8% | tile sign-off, own check | closed |
 | channels between tiles | <= 12 um | 11.98 um | own check | closed |
-| routing layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | as set | routing checks of both sign-off runs | closed |
+| routing layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | as set | routing checks of both sign-off runs; target check of both levels | closed |
 | static IR drop | 0.6% tile, 2.4% top | tile 0.45%; top 1.99% VDD, 2.01% VSS | tile and top sign-off | closed |
 | SLVT share | <= 35% of cells | tile 18.1%, top 7.1%, both levels 17.3% at 3ac0b60 (release 1.1: top 10.2%, both 17.5%) | own check | closed |
 | idle and half-rate power | <= 15% and <= 60% of full load, whole block | block 3.69% and 58.12% at 3ac0b60 (release 1.1: 3.70% and 58.16%; sixteen tiles 3.36% and 57.15%), zero-delay activity, so glitch power left out | own block power check | closed |
@@ -284,6 +285,7 @@ not build products.
 | DRC and LVS | clean | 0 violations in the windows drawn: tile 36 of 98 windows, top 404 of 2,016 at the default draw, and two more draws a level (`runs/drc-seeds.rst`); markers in rules that stock blocks also break are not judged. LVS traces metal and vias to the cells' pins, extracts no device (no ASAP7 deck), and does not look inside the tile at the top | both sign-off runs; DRC seed runs | closed within that scope |
 | equivalence to the RTL | proved | proved with `scan_en` = 0, scan outputs not compared; 1,101 of the tile's 13,717 and 483 of the top's 22,139 compare points rest on 64 random runs of 20,000 cycles, not on a proof | rtl and equiv checks of both sign-off runs | closed within that scope |
 | outline | tile <= 8,172.3 um2, top <= 193,491.8 um2 at 2:1 | 8,172.3 um2; 193,491.8 um2, 2.0 | goals of both sign-off runs | closed |
+| pin sides | `eq_` south, `soft_` north, register port and both clocks west | every one of the top's 1,247 pins on its planned edge and layer, on the top placed from 3f2d16c (`runs/top-targets.rst`) | target check | closed |
 
 ## Repository
 
@@ -308,10 +310,10 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the
 
 | command | does |
 |---|---|
-| `make ci` | the test command: cases current, the bump map current, model tests, sign-off of the design and bench with coverage and mutants on both levels (the tile's bench traces are built first), the tile's flow through placement with an equivalence proof of its placed netlist, early sign-off of both levels, the floorplan and scan target check, and the own checks' self-tests, in three lanes side by side with each step's time printed at the end (1,723 s at 9141ba8 alone, 1,982 s at e14d542 beside a sign-off run, `runs/ci-time.rst`) |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on the tile and then the top with `--record`, and the own checks |
+| `make ci` | the test command: cases current, the bump map current, model tests, sign-off of the design and bench with coverage and mutants on both levels (the tile's bench traces are built first), the tile's flow through placement with an equivalence proof of its placed netlist, early sign-off of both levels, the target check (every rule on the placed tile; on the top, pins, layers, keep-outs, tile places and orientations and the settings against the specification, on a floorplan with its power grid built from the CI netlist around an abstract of the placed tile, `runs/top-targets.rst`), its self-tests on a tile and a top fixture, and the own checks' self-tests, in three lanes side by side with each step's time printed at the end (1,723 s at 9141ba8 alone, 1,982 s at e14d542 beside a sign-off run, `runs/ci-time.rst`) |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on the tile and then the top with `--record`, the own checks, and every rule of the target check on both placed levels (`make check-targets`), which adds the top's utilization, cells clear of the tiles' halo, regions, scan chains and synchronizers to what CI checks |
 | `make handoff` | the views of the tile and the block (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and corner that reads without the sign-off command's SDC procedures), the register map and the report, into `build/handoff/` |
-| `make release` | both levels from a clean checkout, the sign-off command under the release bars (`--release`) on the tile and then the top, the own checks and the hand-off with its SDC check |
+| `make release` | both levels from a clean checkout, the sign-off command under the release bars (`--release`) on the tile and then the top, the own checks, the target check of both placed levels, and the hand-off with its SDC check |
 | `make tile-traces`, `make tile-bench`, `make mutant-proofs` | the tile bench's traces (the block's bench recorded at tiles 0 and 15, expected outputs from the tile model); the tile bench in Verilator; the proofs of the tile's surviving control mutants |
 | `make tile-handoff`, `make top-gds`, `make top-views` | one level's layout and views |
 | `make own-checks`, `make own-checks-report` | the own checks and their table |
