@@ -108,7 +108,7 @@ Top ports
      - 32
      - cfg_clk
      - west
-     - read data in the cycle of ``reg_ack``, otherwise 0
+     - read data in the cycle of a read's ``reg_ack``, otherwise 0
    * - ``scan_en``
      - in
      - 1
@@ -249,12 +249,12 @@ Addresses are byte addresses. Registers marked shadow are written in the
      - ``PHASE_INIT``
      - RW shadow
      - 0
-     - 15:0 loop phase loaded at reset and reload
+     - 15:0 loop phase loaded at reload
    * - 0x018
      - ``FREQ_INIT``
      - RW shadow
      - 0
-     - 23:0 frequency loaded at reset and reload
+     - 23:0 frequency loaded at reload
    * - 0x01C
      - ``A_INIT``
      - RW shadow
@@ -325,7 +325,10 @@ drop ``reg_req`` or present the next transfer.
 - A write to ``COMMIT`` or ``SNAPSHOT`` starts a four-phase handshake with
   the core. Its ``reg_ack`` waits until the core has loaded the shadows (or
   sampled the status). The port takes no new transfer until the handshake
-  has returned to idle, a few cycles after the acknowledge.
+  has returned to idle. At the rated clocks ``reg_ack`` is high in the cycle
+  after the third ``cfg_clk`` edge after the edge T that takes the transfer,
+  and the port takes its next transfer from the seventh edge after T, unless
+  a core reset holds the handshake.
 
 Crossing timing
 ~~~~~~~~~~~~~~~
@@ -361,10 +364,14 @@ Core reset
 ``rst_n`` passes the two synchronizer flops, then one distribution register
 in the top and one more register at each tile's pin and beside each group of
 the top's registers, so that every core register leaves reset on the same
-edge (design review R11). When ``rst_n`` rises between two edges, calling the
-next rising edge of ``clk`` E1, the core registers are still held at E4 and
-run from E5 on. The first ``eq_`` transfer accepted is the one presented at
-E5. It must be held low for at least 8 cycles of ``clk``.
+edge (design review R11). When ``rst_n`` falls between two edges, calling the
+next rising edge of ``clk`` E1, the core still runs at E4 and is held from
+E5. ``soft_valid`` and ``soft_qjump`` are low from E5, and every block in
+flight, those taken up to E4 included, is dropped. When ``rst_n`` rises
+between two edges, calling the next rising edge of ``clk`` E1, the core
+registers are still held at E4 and run from E5 on. The first ``eq_`` transfer
+accepted is the one presented at E5. ``rst_n`` must be held low for at
+least 8 cycles of ``clk``.
 
 Under the core reset:
 
@@ -392,15 +399,19 @@ Under the core reset:
   twice. Both give the same configuration, but the edge of the second load
   is not defined, so the testbench keeps commits out of that window.
 
-The ``cfg_clk`` side and its shadow registers keep their contents.
+After a core reset, the last valid output's Q counts as 0 for
+``soft_qjump``. The ``cfg_clk`` side and its shadow registers keep their
+contents.
 
 Configuration reset
 ~~~~~~~~~~~~~~~~~~~
 
-When ``cfg_rst_n`` rises between two edges, calling the next rising edge of
-``cfg_clk`` F1, the port takes its first request at F3. It must be held low
-for at least 4 cycles of ``cfg_clk``, so that both domains' copies see it. Under the
-configuration reset:
+When ``cfg_rst_n`` falls between two edges, calling the next rising edge of
+``cfg_clk`` F1, the port still takes a request at F1 and F2 and is in reset
+from F3. When ``cfg_rst_n`` rises between two edges, calling the next rising
+edge of ``cfg_clk`` F1, the port takes its first request at F3.
+``cfg_rst_n`` must be held low for at least 4 cycles of ``cfg_clk``, so that
+both domains' copies see it. Under the configuration reset:
 
 - ``reg_ack`` is low and ``reg_rdata`` is 0, and no request is taken,
 - the shadow registers and the readable snapshot return to their defaults,

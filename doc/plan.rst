@@ -252,7 +252,7 @@ both take the state of cycle t-1, the correction register C(t) takes s(t-1)
 and K(t-1), and the update at edge u uses C(u-1), which comes from the state
 of cycle u-3. The update applies the correction only on update cycles. The
 pipeline's gain of 1/8 per update with a two-cycle delay converges from any
-state that the 20-bit state can hold (design review R1 and R6).
+state whose K is not zero (design review R1 and R6).
 
 Phase
 ~~~~~
@@ -278,7 +278,8 @@ up by one and the applied angle down by a quarter turn; below -0x2800, Q steps
 down and the angle up. At most one step is taken per cycle. The hysteresis
 keeps loop dither near a quadrant edge from turning the frame (design review
 R3). Because 16QAM is symmetric under a quarter turn, a step changes no
-distance, decision or gradient.
+distance, and changes a decision or a gradient only where a component lies on
+a slicer boundary or at -256.
 
 The table holds T[i] = round(1024 sin(2 pi (i + 1/2) / 256)) for i = 0 to 63
 (13, 38, ... 1023, 1024). With the applied angle's quadrant q = bits 15:14
