@@ -40,8 +40,10 @@ set_output_delay {*}$config_outside -max 2000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$config_outside -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # RESETS
-# Both resets are asynchronous at the pins and reach only their own synchronizer.
-# The bound keeps the wire to its first stage short, and hold has no meaning there.
+# Both resets are asynchronous at the pins. Each reaches synchronizers in
+# both clock domains, so a delay against one clock would time it into the
+# other as well. The bound keeps the wires to the first stages short, and
+# hold has no meaning there.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
