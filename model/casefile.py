@@ -22,6 +22,7 @@ class Case:
         self.next_start = 4
         self.reset(0, reset_cycles)
         self.result = None
+        self.checks = []                 # functions of the result that raise on a fault
 
     # CORE SIDE
     def reset(self, first, length):
@@ -92,6 +93,8 @@ class Case:
         last = longan.cfg_rise(self.transfers[-1].start + SPACING["plain"])
         assert last < longan.clk_rise(self.cycles - 1), f"{self.name}: register script runs past the end"
         self.result = longan.run_case(self.rst_n, self.valid, self.data, self.transfers, trace=trace, hook=hook)
+        for check in self.checks:
+            check(self.result)
         return self.result
 
     # FILES

@@ -9,6 +9,7 @@ import numpy as np
 import stimulus
 from casefile import Case
 from casefile import SPACING
+from decisions import Decisions
 from longan import (A_INIT, B_INIT, CLK_PERIOD, COMMIT, CTRL, FREQ_INIT, GAIN, ID, LANE_MASK, PHASE_INIT,
                     PHASE_MASK, SHADOW_MASK, SNAP_A, SNAP_B, SNAP_FREQ, SNAP_PHASE, SNAP_QSTEPS, SNAPSHOT,
                     SNAPSHOT_REGISTERS, STATUS, core_live, first_cfg_rise_after, load_edge, release_f3)
@@ -86,6 +87,15 @@ def preset(case, freq, phase, ctrl=RELOAD, extra=()):
     case.commit()
     case.write(CTRL, 0)
     return edge
+
+
+def offset_stream(case, cycles, offset):
+    """DP-16QAM at `offset` under a fixed polarization, with F preset 1% high. Returns the sent symbols."""
+    channel = Channel(offset=offset, noise=1.0, pol_angle=0.3, pol_swing=0.0, pol_retard=0.0)
+    symbols = stimulus.qam_symbols(case.rng, len(cycles) * 16)
+    preset(case, freq_register(offset * 1.01), 0)
+    traffic(case, cycles, channel, symbols=symbols)
+    return symbols
 
 
 # CASES
@@ -442,7 +452,33 @@ def zeros():
     return case
 
 
-CASES = [workload, half, idle, gaps, core_reset, cfg_reset, regs, masks, saturation, quadrant, offset, zeros]
+def offset_gaps():
+    case = Case("offset_gaps", 2500, seed=113)
+    locked = (500, 1000)
+
+    # a short gap, a long one, then 10% of the cycles invalid at random
+    valid = np.zeros(case.cycles, dtype=np.int64)
+    valid[START:] = 1
+    valid[1000:1003] = 0
+    valid[1300:1340] = 0
+    valid[1700:2300] = case.rng.random(600) >= 0.1
+    cycles = np.flatnonzero(valid)
+    symbols = offset_stream(case, cycles, 30e6)
+    junk_gaps(case)
+
+    # The read at 1320 samples the loop late in the long gap, after the
+    # updates of the blocks still in flight at its start.
+    for at in (900, 1320, 1500, 2000, 2350):
+        case.at(at).read_snapshot((SNAP_PHASE, SNAP_FREQ))
+
+    # A decision that goes wrong after lock is a fault of the loop, so the
+    # case refuses to be written from such a model.
+    case.checks.append(lambda result: Decisions(result, cycles, symbols, locked).require_right(case.name))
+    return case
+
+
+CASES = [workload, half, idle, gaps, core_reset, cfg_reset, regs, masks, saturation, quadrant, offset, zeros,
+         offset_gaps]
 
 
 def build(name):
