@@ -71,7 +71,7 @@
    "+test=masks",
    "+test=saturation",
    "+test=quadrant",
-   "+test=offset",
+   "+test=offset+offset_gaps",
    "+test=zeros"
   ]
  },

@@ -229,7 +229,7 @@ Addresses are byte addresses. Registers marked shadow are written in the
      - ``CTRL``
      - RW shadow
      - 0
-     - 0 ``FREEZE`` (no loop updates), 1 ``RELOAD`` (reload the loop state when committed)
+     - 0 ``FREEZE`` (no loop updates and no phase advance), 1 ``RELOAD`` (reload the loop state when committed)
    * - 0x008
      - ``LANE_MASK``
      - RW shadow
@@ -342,10 +342,11 @@ up, so the core loads one whole set.
 - A new ``LANE_MASK`` or ``PHASE_MASK`` applies to the blocks that enter the
   tiles at edge L + 2 and later, which the south bank took at edge L + 1 and
   later. A mask therefore changes only on a block boundary (design review R7).
-- ``GAIN`` and ``FREEZE`` apply to loop updates at edges L + 1 and later.
+- ``GAIN`` applies to loop updates, and ``FREEZE`` to loop updates and phase
+  advances, at edges L + 1 and later.
 - With ``RELOAD`` set, the loop state takes A = ``A_INIT`` x 256,
   B = ``B_INIT`` x 256, P = ``PHASE_INIT`` and F = ``FREQ_INIT`` at edge
-  L + 1, in place of any update. Q is not reloaded.
+  L + 1, in place of any update or advance. Q is not reloaded.
 - ``DEFAULTS`` clears at edge L.
 - A snapshot at edge L holds the loop state, K, Q, the step count and
   ``DEFAULTS`` as they stood in the cycle before L, all from that one cycle.

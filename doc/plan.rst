@@ -222,8 +222,13 @@ Reduction
 The top registers the sixteen gradients and sums those whose carried
 ``grad_valid`` is set, giving G_a, G_b (complex) and G_p, each exact in 20
 bits. The loop updates on a cycle whose reduced set holds at least one valid
-lane, unless ``CTRL.FREEZE`` is set. On any other cycle the loop state holds,
-so with valid low the loop is frozen.
+lane, unless ``CTRL.FREEZE`` is set. On any other cycle A, B and F hold.
+
+A cycle with ``eq_valid`` low carries no symbols. The symbols before and
+after it are consecutive in the stream, and the carrier moves between them
+by one symbol, as at full rate. The loop phase therefore advances with the
+valid blocks that pass, not with the cycles (see Phase below), and with
+valid low the whole loop is frozen.
 
 Matrix
 ~~~~~~
@@ -258,15 +263,26 @@ Phase
 ~~~~~
 
 The phase loop is of second order. F is the frequency in units of 2^-8 phase
-units per update (24 bits, saturating) and P the 16-bit loop phase:
+units per block (24 bits, saturating) and P the 16-bit loop phase. F moves
+on an update. P moves by the frequency at each edge at which the tiles take
+a valid block (a = 1) and by the proportional step on an update (u = 1):
 
 ::
 
-   F <- sat(F + rnd(G_p * 256, KI), 24)
-   P <- (P + rnd(F, 8) + rnd(G_p, KP)) mod 2^16
+   F <- sat(F + rnd(G_p * 256, KI), 24)                  on an update
+   P <- (P + a rnd(F, 8) + u rnd(G_p, KP)) mod 2^16      on every edge
 
-Both use the values before the update, and P's add is a 16-bit wrapping
-add that closes in one cycle.
+Both use the values before the edge, and P's add is a 16-bit wrapping add
+that closes in one cycle. ``CTRL.FREEZE`` holds P as well as F. A reload
+loads P and F in place of any advance or update.
+
+The sine stage takes P + a' rnd(F, 8), where a' = 1 when the south bank
+holds a valid block, which the tiles take at the next edge. The set that
+rotates a block thus holds the advance of every valid block before it and
+not its own, whatever the gaps between them, and the sets of two
+consecutive valid blocks differ by one advance and the updates between
+them. This phase of the set is the P that the window wrap and the frame
+quadrant below use.
 
 Frame quadrant and the sine table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -381,6 +397,9 @@ block as cycle 0, the registers load at these edges:
    * - 0
      - tile input, enables; coefficients in effect
      - ``longan_tile``
+   * - 0
+     - loop phase P advanced by the frequency
+     - ``ctrl_phase``
    * - 2
      - matrix output y
      - ``tile_mix``
@@ -421,7 +440,7 @@ block as cycle 0, the registers load at these edges:
      - reduced sums
      - ``ctrl_reduce``
    * - 18
-     - loop state (A, B, F, P)
+     - loop state updated (A, B, F, P)
      - ``ctrl_matrix``, ``ctrl_phase``
    * - 19
      - coefficient register K, cos, sin and Q
@@ -787,8 +806,10 @@ From there on an RTL change needs a reason from a report, a review or a
 failing test, and is recorded with it. Two such changes followed, both from
 design review findings: the north bank's quadrant turn with the symmetric
 soft clamp (R18), and the window's absent terms with the fixed zero-offset
-enable (R19), at f13a865. The outline of the tile and the top is frozen as
-given under the floorplan.
+enable (R19), at f13a865. A third came from a failing model test: the loop
+phase advances with the valid blocks that pass rather than with the updates
+(R24). It changes the top alone, and the tile's netlist is the same. The
+outline of the tile and the top is frozen as given under the floorplan.
 
 Release 1.0
 -----------

@@ -283,8 +283,12 @@ def frequency_update(freq, g_phase, ki):
     return sat(freq + rnd(g_phase * 256, ki), FREQ_W)
 
 
-def phase_update(phase, freq, g_phase, kp):
-    return (phase + rnd(freq, 8) + rnd(g_phase, kp)) & 0xFFFF
+def phase_advance(phase, freq):
+    return (phase + rnd(freq, 8)) & 0xFFFF
+
+
+def phase_update(phase, g_phase, kp):
+    return (phase + rnd(g_phase, kp)) & 0xFFFF
 
 
 # WINDOW WRAP

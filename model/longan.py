@@ -333,7 +333,8 @@ class Core:
         corr = [arith.correction(error, v) for v in self.kreg]
 
         # sine stage
-        quadrant, angle, stepped = arith.frame_step(self.phase, self.quadrant)
+        set_phase = self.advanced(self.phase)
+        quadrant, angle, stepped = arith.frame_step(set_phase, self.quadrant)
         cos, sin = arith.sincos(angle)
         steps = (self.steps + stepped) & 0xFFFF
 
@@ -366,7 +367,7 @@ class Core:
         self.ctl = (self.config.lane_mask, self.config.phase_mask)
         self.state, self.freq, self.phase = state, freq, phase
         self.kreg, self.squares, self.corr = kreg, squares, corr
-        self.set_phase = self.phase_before
+        self.set_phase = set_phase
         self.quadrant, self.cos, self.sin, self.steps = quadrant, cos, sin, steps
         self.config, self.defaults = config, defaults
         self.bank_valid = bool(eq_valid)
@@ -380,8 +381,13 @@ class Core:
                                     kreg=tuple(self.kreg), cos=self.cos, sin=self.sin, quadrant=self.quadrant,
                                     steps=self.steps, updated=updated))
 
+    def advanced(self, phase):
+        """P with the frequency advance of the block that the tiles take at this edge."""
+        if self.bank_valid and not self.config.freeze:
+            return arith.phase_advance(phase, self.freq)
+        return phase
+
     def loop_update(self, edge, result):
-        self.phase_before = self.phase
         config = self.config
         if self.reload_at == edge:
             self.reload_at = None
@@ -389,14 +395,15 @@ class Core:
             b_re, b_im = config.b_init
             state = [a_re * 256, a_im * 256, b_re * 256, b_im * 256]
             return state, config.freq_init, config.phase_init
+        phase = self.advanced(self.phase)
         if result is None or not result[1] or config.freeze:
-            return list(self.state), self.freq, self.phase
+            return list(self.state), self.freq, phase
         sums = result[0]
         shifts = (config.mu_a, config.mu_a, config.mu_b, config.mu_b)
         state = [arith.matrix_update(self.state[i], sums[i], shifts[i], self.corr[i]) for i in range(4)]
         g_phase = sums[4]
         freq = arith.frequency_update(self.freq, g_phase, config.ki)
-        phase = arith.phase_update(self.phase, self.freq, g_phase, config.kp)
+        phase = arith.phase_update(phase, g_phase, config.kp)
         return state, freq, phase
 
     # TILE FRONT END

@@ -10,6 +10,9 @@ module ctrl_phase
   input  logic                      sum_valid,
   input  logic signed [RED_W-1:0]   sum_phase,
 
+  // SOUTH BANK
+  input  logic                      in_valid,       // the tiles take a valid block at the next edge
+
   // CONFIGURATION
   input  logic                      freeze,
   input  logic                      reload,         // one cycle, in place of an update
@@ -21,7 +24,8 @@ module ctrl_phase
   // STATE
   output logic [PHASE_W-1:0]        phase,
   output logic signed [FREQ_W-1:0]  freq,
-  output logic                      phase_moved     // P was loaded at the last edge
+  output logic [PHASE_W-1:0]        set_phase,      // P with the advance of the block in the south bank
+  output logic                      set_moved       // set_phase may differ from its last value
 );
 
   localparam int SCALED_W = RED_W + 8;             // G_p * 256
@@ -34,13 +38,22 @@ module ctrl_phase
   end
 
   // UPDATE CONTROL
+  // A valid block advances P by the frequency as the tiles take it, so the
+  // phase between two blocks does not depend on the gaps between them.
+  logic advance;
+  logic update;
   logic load;
+  logic phase_moved;
 
-  assign load = (sum_valid & ~freeze) | reload | ~reset_n_q;
+  assign advance = in_valid & ~freeze;
+  assign update  = sum_valid & ~freeze;
+  assign load    = advance | update | reload | ~reset_n_q;
 
   always_ff @(posedge clk) begin
     phase_moved <= load;
   end
+
+  assign set_moved = phase_moved | advance;
 
   // FREQUENCY STEP
   // rnd(G_p * 256, KI) as a shift and a carry, all shifts from 29 on give 0
@@ -64,13 +77,16 @@ module ctrl_phase
                       : FREQ_W'(freq_sum);
 
   // PHASE STEP
-  // P moves by rnd(F, 8) + rnd(G_p, KP), both taken mod 2^16.
+  // P moves by rnd(F, 8) on an advance and by rnd(G_p, KP) on an update,
+  // both taken mod 2^16.
   logic [4:0]                  phase_shift;
   logic signed [RED_W+1:0]     phase_wide;
   logic [PHASE_W-1:0]          phase_shifted;
   logic [RED_W+1:0]            phase_half;
   logic                        phase_up;
   logic                        drift_up;
+  logic [PHASE_W-1:0]          drift_step;
+  logic [PHASE_W-1:0]          update_step;
   logic [PHASE_W-1:0]          phase_updated;
 
   assign phase_shift   = (kp > 5'd21) ? 5'd21 : kp;
@@ -80,29 +96,40 @@ module ctrl_phase
   assign phase_up      = (|(phase_wide & phase_half)) & (~phase_wide[RED_W+1] | (|(phase_wide & (phase_half - 1'b1))));
 
   assign drift_up      = freq[7] & (~freq[FREQ_W-1] | (|freq[6:0]));
-  assign phase_updated = phase + freq[8 +: PHASE_W] + phase_shifted
-                       + PHASE_W'(drift_up) + PHASE_W'(phase_up);
+  assign drift_step    = advance ? freq[8 +: PHASE_W] : '0;
+  assign update_step   = update ? phase_shifted : '0;
+  assign set_phase     = phase + drift_step + PHASE_W'(advance & drift_up);
+  assign phase_updated = phase + drift_step + update_step
+                       + PHASE_W'(advance & drift_up) + PHASE_W'(update & phase_up);
 
   // STATE
   // Reset takes the core's copy of the initial values, which the same reset
   // holds at its defaults.
-  logic state_clk;
+  logic phase_clk;
+  logic freq_clk;
 
-  lgn_clock_gate u_gate_state (
+  lgn_clock_gate u_gate_phase (
     .clk     (clk),
     .en      (load),
     .test_en (scan_en),
-    .gclk    (state_clk)
+    .gclk    (phase_clk)
   );
 
-  always_ff @(posedge state_clk) begin
-    if (!reset_n_q || reload) begin
-      phase <= phase_init;
-      freq  <= freq_init;
-    end else begin
-      phase <= phase_updated;
-      freq  <= freq_updated;
-    end
+  lgn_clock_gate u_gate_freq (
+    .clk     (clk),
+    .en      (update | reload | ~reset_n_q),
+    .test_en (scan_en),
+    .gclk    (freq_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
+    if (!reset_n_q || reload) phase <= phase_init;
+    else                      phase <= phase_updated;
+  end
+
+  always_ff @(posedge freq_clk) begin
+    if (!reset_n_q || reload) freq <= freq_init;
+    else                      freq <= freq_updated;
   end
 
 endmodule

@@ -6,8 +6,8 @@ module ctrl_sincos
   input  logic                      rst_n,          // from the distribution register
   input  logic                      scan_en,
 
-  input  logic [PHASE_W-1:0]        phase,          // loop phase P
-  input  logic                      phase_moved,    // P was loaded at the last edge
+  input  logic [PHASE_W-1:0]        phase,          // P of the next set
+  input  logic                      phase_moved,    // phase may have changed since the last load
 
   // COEFFICIENT SET, EDGE 19
   output logic signed [COEF_W-1:0]  coef_cos,
@@ -132,7 +132,7 @@ module ctrl_sincos
   assign sin_negative  = applied_quadrant[1];
 
   // COEFFICIENT SET
-  // The stage reloads only when P or Q moved at the last edge, as its inputs
+  // The stage reloads only when its phase or Q may have moved, as its inputs
   // are otherwise the same.
   logic set_clk;
 

@@ -303,23 +303,26 @@ module longan
   );
 
   // PHASE LOOP
-  logic phase_moved;
+  logic [PHASE_W-1:0] next_set_phase;
+  logic               next_set_moved;
 
   ctrl_phase u_phase (
-    .clk         (clk),
-    .rst_n       (reset_dist_n),
-    .scan_en     (scan_en),
-    .sum_valid   (sum_valid),
-    .sum_phase   (sum_phase),
-    .freeze      (freeze),
-    .reload      (reload),
-    .kp          (kp),
-    .ki          (ki),
-    .phase_init  (phase_init),
-    .freq_init   (freq_init),
-    .phase       (phase),
-    .freq        (freq),
-    .phase_moved (phase_moved)
+    .clk        (clk),
+    .rst_n      (reset_dist_n),
+    .scan_en    (scan_en),
+    .sum_valid  (sum_valid),
+    .sum_phase  (sum_phase),
+    .in_valid   (in_valid),
+    .freeze     (freeze),
+    .reload     (reload),
+    .kp         (kp),
+    .ki         (ki),
+    .phase_init (phase_init),
+    .freq_init  (freq_init),
+    .phase      (phase),
+    .freq       (freq),
+    .set_phase  (next_set_phase),
+    .set_moved  (next_set_moved)
   );
 
   // SINE STAGE
@@ -330,8 +333,8 @@ module longan
     .clk            (clk),
     .rst_n          (reset_dist_n),
     .scan_en        (scan_en),
-    .phase          (phase),
-    .phase_moved    (phase_moved),
+    .phase          (next_set_phase),
+    .phase_moved    (next_set_moved),
     .coef_cos       (coef_cos),
     .coef_sin       (coef_sin),
     .frame_quadrant (frame_quadrant),
