@@ -254,7 +254,7 @@ Addresses are byte addresses. Registers marked shadow are written in the
      - ``FREQ_INIT``
      - RW shadow
      - 0
-     - 23:0 frequency loaded at reload
+     - 23:0 frequency loaded at reload, in 2^-8 phase units per block; a residual offset above 2.5 MHz needs it within 2 MHz of the offset
    * - 0x01C
      - ``A_INIT``
      - RW shadow

@@ -544,7 +544,7 @@ from a run of the present history.
      - hold 0.1 ps under release 1.1's +10.1 ps
      - top-port-windows
    * - top target check, first run on the placed top, and CI's on the top's floorplan
-     - 233dc50
+     - 1d8cfcb
      - top
      - detailed placement; CI floorplan and power grid
      - not read
@@ -554,3 +554,14 @@ from a run of the present history.
      -
      - 18,099 cells synthesized; every rule passed (2,637 checks), CI's five rules passed (2,603)
      - top-targets
+   * - loop tolerance and acquisition, before and after the phase-advance mend
+     - 26f6987
+     - model
+     - reference model at full rate
+     -
+     -
+     -
+     -
+     -
+     - at most 8.6e-4 of decisions wrong at 30 MHz and 100 kHz; acquires 2.5 MHz from F = 0 and FREQ_INIT 2 MHz from a 30 MHz offset
+     - loop-tolerance

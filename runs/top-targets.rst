@@ -68,7 +68,7 @@ What changed
 Placed top
 ----------
 
-The top was built through detailed placement at 233dc50 with
+The top was built through detailed placement at 1d8cfcb with
 ``make THREADS=4 top-check-targets`` (27 s from synthesis), from a copy of the
 routed tile of 3f2d16c, whose layout scripts this change leaves alone. The old
 check read ``check_targets longan: 2594 passed, 0 failed`` on it, and the new one
@@ -101,7 +101,7 @@ the core outside the tiles. The tile's check on its placed database read
 CI
 --
 
-The layout lane ran alone with ``make ci-lane-layout`` at 233dc50 on one
+The layout lane ran alone with ``make ci-lane-layout`` at 1d8cfcb on one
 thread, with the tile already placed and its placed netlist already proved
 (so ``tile_place`` and ``tile_proof`` took 0 and 1 s), while the machine was
 lightly loaded:
