@@ -71,7 +71,7 @@
    "+test=masks",
    "+test=saturation",
    "+test=quadrant",
-   "+test=offset+offset_gaps",
+   "+test=offset",
    "+test=zeros"
   ]
  },

@@ -52,13 +52,8 @@ after rise k - 1, so that rise k samples it. Kinds:
 Runs
 ----
 
-The bench takes ``+test=NAME`` and plays tests/cases/NAME/. A run may join
-cases with ``+`` (``+test=offset+offset_gaps``), since the sign-off bench
-takes twelve runs. A later case starts after at least 200 idle cycles, on a
-cycle where both clocks have the phase of time 0, with ``cfg_rst_n`` low for
-the 8 ``cfg_clk`` cycles before it, so that it starts from both resets as it
-does alone. Each case is at most 2,500 cycles, and the twelve runs of
-thirteen cases take about 31 s together in Verilator.
+The bench takes ``+test=NAME`` and plays tests/cases/NAME/. Each case is at
+most 2,500 cycles, and the twelve runs take about 30 s together in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +71,8 @@ thirteen cases take about 31 s together in Verilator.
      - a short burst, then valid low with the loop frozen
      -
    * - ``gaps``
-     - random bursts and holes, with frame steps
-     - R8
+     - 30 MHz with ``FREQ_INIT`` preset 1% high and noise 1, after lock a 3- and a 40-cycle gap, then random bursts and holes, with frame steps; the model refuses to write the case if any decision after lock differs from the sent symbol
+     - R8, R24
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic at both cycle parities, ``eq_valid`` high across the release, commits and snapshots before and during the reset
      - R6, R8, R9, R11
@@ -99,9 +94,9 @@ thirteen cases take about 31 s together in Verilator.
    * - ``offset``
      - 200 kHz Wiener phase noise at 30 MHz, then a noise-free stretch at -10 MHz that steps the frame quadrant down 40 times
      - R2, R4, R18
-   * - ``offset_gaps``
-     - 30 MHz with ``FREQ_INIT`` preset 1% high, noise 1, after lock a 3- and a 40-cycle gap and 600 cycles with 10% of the cycles invalid at random; the model refuses to write the case if any decision after lock differs from the sent symbol; played joined after ``offset``
-     - R24
+   * - ``gaps``
+     - 30 MHz with ``FREQ_INIT`` preset 1% high and noise 1, after lock a 3- and a 40-cycle gap, then random bursts and holes, with frame steps; the model refuses to write the case if any decision after lock differs from the sent symbol
+     - R8, R24
    * - ``zeros``
      - 2,000 cycles of valid zeros, then 16QAM, and the table phases 0x0000, 0x00FF, 0x3F00 and 0x3FFF
      - R5, R10
@@ -121,8 +116,6 @@ Not covered by the runs:
 - The bench does not assert the bounds of a crossing's acknowledge (T + 3)
   and of the return to idle (T + 7), since the cases space handshakes more
   widely.
-- The tile's bench does not replay ``offset_gaps``, since its sign-off
-  configuration already has twelve runs.
 
 Clock gates
 -----------

@@ -137,15 +137,26 @@ def idle():
 
 def gaps():
     case = Case("gaps", 2500, seed=104)
-    valid = stimulus.bursts(case.rng, case.cycles - START)
-    cycles = np.flatnonzero(valid) + START
-    channel = Channel(linewidth=100e3, offset=4e6, phase=0.015, noise=3.0)
-    phase = carrier(case, cycles, channel)
-    preset(case, freq_register(channel.offset), lambda edge: phase_at(phase, cycles, edge + 2))
-    for at in (900, 1800, 2350):
-        case.at(at).read_snapshot((SNAP_PHASE, SNAP_FREQ, SNAP_QSTEPS))
-    traffic(case, cycles, channel, phase)
+    locked = (500, 1000)
+
+    # after lock a short gap, a long one, then random bursts and holes
+    valid = np.zeros(case.cycles, dtype=np.int64)
+    valid[START:] = 1
+    valid[1000:1003] = 0
+    valid[1300:1340] = 0
+    valid[1700:] = stimulus.bursts(case.rng, case.cycles - 1700)
+    cycles = np.flatnonzero(valid)
+    symbols = offset_stream(case, cycles, 30e6)
     junk_gaps(case)
+
+    # The read at 1320 samples the loop late in the long gap, after the
+    # updates of the blocks still in flight at its start.
+    for at in (900, 1320, 1500, 1800, 2350):
+        case.at(at).read_snapshot((SNAP_PHASE, SNAP_FREQ, SNAP_QSTEPS))
+
+    # A decision that goes wrong after lock is a fault of the loop, so the
+    # case refuses to be written from such a model.
+    case.checks.append(lambda result: Decisions(result, cycles, symbols, locked).require_right(case.name))
     return case
 
 
@@ -452,33 +463,7 @@ def zeros():
     return case
 
 
-def offset_gaps():
-    case = Case("offset_gaps", 2500, seed=113)
-    locked = (500, 1000)
-
-    # a short gap, a long one, then 10% of the cycles invalid at random
-    valid = np.zeros(case.cycles, dtype=np.int64)
-    valid[START:] = 1
-    valid[1000:1003] = 0
-    valid[1300:1340] = 0
-    valid[1700:2300] = case.rng.random(600) >= 0.1
-    cycles = np.flatnonzero(valid)
-    symbols = offset_stream(case, cycles, 30e6)
-    junk_gaps(case)
-
-    # The read at 1320 samples the loop late in the long gap, after the
-    # updates of the blocks still in flight at its start.
-    for at in (900, 1320, 1500, 2000, 2350):
-        case.at(at).read_snapshot((SNAP_PHASE, SNAP_FREQ))
-
-    # A decision that goes wrong after lock is a fault of the loop, so the
-    # case refuses to be written from such a model.
-    case.checks.append(lambda result: Decisions(result, cycles, symbols, locked).require_right(case.name))
-    return case
-
-
-CASES = [workload, half, idle, gaps, core_reset, cfg_reset, regs, masks, saturation, quadrant, offset, zeros,
-         offset_gaps]
+CASES = [workload, half, idle, gaps, core_reset, cfg_reset, regs, masks, saturation, quadrant, offset, zeros]
 
 
 def build(name):

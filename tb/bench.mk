@@ -1,5 +1,5 @@
 # TESTBENCH RUNS
-BENCH_TESTS     := workload half idle gaps core_reset cfg_reset regs masks saturation quadrant offset zeros offset_gaps
+BENCH_TESTS     := workload half idle gaps core_reset cfg_reset regs masks saturation quadrant offset zeros
 BENCH_PERIOD_NS ?= 1.07
 BENCH_DIR       := build/bench
 BENCH_BIN       := $(BENCH_DIR)/obj/Vlongan_tb
