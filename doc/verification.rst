@@ -98,7 +98,7 @@ most 2,500 cycles, and the twelve runs take about 30 s together in Verilator.
      - 30 MHz with ``FREQ_INIT`` preset 1% high and noise 1, after lock a 3- and a 40-cycle gap, then random bursts and holes, with frame steps; the model refuses to write the case if any decision after lock differs from the sent symbol
      - R8, R24
    * - ``zeros``
-     - 2,000 cycles of valid zeros, then 16QAM, and the table phases 0x0000, 0x00FF, 0x3F00 and 0x3FFF
+     - 2,000 cycles of valid zeros, then 16QAM, the table phases 0x0000, 0x00FF, 0x3F00 and 0x3FFF, and 0x2802, 2 units past the quadrant edge
      - R5, R10
 
 The model's own tests (``make model-test``) cover R1, R3, R4, R5, R6, R7,

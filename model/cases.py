@@ -431,10 +431,11 @@ def zeros():
     case = Case("zeros", 2500, seed=112)
     channel = Channel(phase=0.0, noise=2.0, pol_angle=0.05, pol_swing=0.0, pol_retard=0.0)
 
-    # table phases with the loop frozen
+    # Table phases with the loop frozen. At 0x2802 the applied angle lies
+    # 2 units past the quadrant edge, so Q steps there and not at 0x3F00.
     settings = []
     case.write(CTRL, FREEZE | RELOAD)
-    for value in (0x0000, 0x00FF, 0x3F00, 0x3FFF):
+    for value in (0x0000, 0x00FF, 0x2802, 0x3F00, 0x3FFF):
         case.write(PHASE_INIT, value, gap=3)
         settings.append((load_edge(case.next_start) + 2, value / 65536, 0.0))
         case.commit(gap=12)
