@@ -160,4 +160,4 @@ with the reason.
      - At a residual offset of 30 MHz, after lock at full rate, three cycles with ``eq_valid`` low made 131 of the next 1,280 decisions wrong, and 10% of the cycles invalid at random 3.5% of them. P moved by the frequency only on an update, 18 cycles after its block had entered the tiles, so in a gap the updates of the blocks still in flight advanced P while no symbol passed, and the first block after the gap was rotated up to 19 blocks of the offset too far (220 degrees). The window wrap's shift took the same difference of P. The reference model gave the same soft symbols, so the specification was at fault.
      - P advances by rnd(F, 8) at the edge at which the tiles take a valid block, and by rnd(G_p, KP) on an update. The sine stage takes P plus the advance of the block in the south bank, so the set that rotates a block holds the advance of every valid block before it, whatever the gaps. The window wrap shifts by the difference of these phases. The loop latency (20 cycles) and the one-cycle phase accumulate are unchanged.
      - Model test of decisions against the sent symbols after gaps of 3 and 40 cycles, random gaps and a change from full to half rate, at +30 and -30 MHz; bench ``gaps`` at 30 MHz after lock (a 3- and a 40-cycle gap, then random bursts and holes), bit-exact against the model, whose generator fails on a wrong decision after lock; the test-phase step's figures measured again (runs record "Phase loop tolerance and acquisition").
-     - open
+     - closed: the model test and the case ``gaps`` fail before the change and pass after it, and ``make signoff`` at 7ea9994 gives SIGNOFF PASS at both levels with the bench bit-exact in all twelve runs

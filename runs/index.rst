@@ -565,3 +565,14 @@ from a run of the present history.
      -
      - at most 8.6e-4 of decisions wrong at 30 MHz and 100 kHz; acquires 2.5 MHz from F = 0 and FREQ_INIT 2 MHz from a 30 MHz offset
      - loop-tolerance
+   * - make signoff, loop phase advancing with the blocks (R24), top laid out again
+     - 7ea9994
+     - tile, top
+     - sign-off of both levels
+     - tile +11.1, top +52.7
+     - 0
+     - tile +10.1, top +4.3
+     - not read
+     - 0 in the windows drawn
+     - top 18,150 cells synthesized, 5,210.9 um2 of its own
+     - phase-advance

@@ -14,90 +14,73 @@ ports and registers are in `doc/interface.rst`.
 
 ![The routed top: sixteen tiles in ring order, the control column on the west edge](doc/top.png)
 
-The picture is drawn by `make pictures` from the routed top at 3ac0b60.
+The picture is drawn by `make pictures` from the routed top at 7ea9994.
 
 ## Status
 
-**Release 1.1 (1690559) is the signed-off release. Release 1.2 is not cut.**
-The top's flow was reworked for release 1.2 (port windows from the
-references measured on the layout, extraction as sign-off extracts, and
-repairs that spend no met slack), and `make signoff` on its layout at
-3ac0b60 gives `SIGNOFF PASS longan_tile: 27 passed` and `SIGNOFF PASS longan: 29 passed`,
-with the top's setup at SS at +38.1 ps and hold at FF at +7.8 ps in both
-modes (release 1.1: +4.4, +5.7 and +3.0 ps). A second start of the same top
-flow from another placement seed reads -1.5 ps of setup, 39.6 ps apart; its
-cause is read but not mended, and the release run was not made in this
-session (`runs/top-port-windows.rst`, `runs/release-1.2.rst`).
-`signoff/pending` holds no row.
+**`make signoff` at 7ea9994 gives `SIGNOFF PASS longan_tile: 27 passed` and
+`SIGNOFF PASS longan: 29 passed`**, every own check passes (18 of 18), and
+the target check passes on both placed levels. That run took its layouts
+from a build folder that was empty at the start, with the RTL of design
+review R24, in which the loop phase advances with the valid blocks that
+pass (Longan-PPT specification, phase). R24 leaves the tile's netlist as it
+was, so the tile's timing figures are those of release 1.1. The top was
+laid out again and reads +52.7 ps of setup at SS and +4.3 ps of hold at FF
+in both modes (`runs/phase-advance.rst`). No release has been cut from this
+RTL: release 1.1 (1690559) is the last release, and its RTL still has the
+fault of R24. `signoff/pending` holds no row.
 
-## Release 1.2: not cut
+## Since release 1.1
 
-Release 1.2 is meant to win back the top's setup margin at its cause. What
-changed since release 1.1, with no change to the RTL, a model, a test case,
-a bench or a limit (the benches are locked and `signoff lock` passes):
+- **Loop phase (R24, RTL).** After a gap in `eq_valid` at a residual offset
+  the decisions went wrong (131 of 1,280 after a 3-cycle gap at 30 MHz),
+  because P advanced by the frequency only on loop updates, 18 cycles after
+  their blocks. P now advances by rnd(F, 8) once for each valid block as the
+  tiles take it and by rnd(G_p, KP) on an update, and the sine stage adds
+  the advance of the block in the south bank, so each block is rotated with
+  the advance of every valid block before it. A model test (gaps of 3 and 40
+  cycles, random gaps and a change to half rate, at +30 and -30 MHz) and the
+  bench case `gaps` (30 MHz, after lock a 3- and a 40-cycle gap, then random
+  bursts) fail before the change and pass after it. The loop latency stays
+  at 20 cycles and the phase accumulate at one cycle. With F preset, at
+  most 18 of 127,744 decisions are wrong at +30 or -30 MHz with 100 kHz of
+  linewidth (the specification's bound is 3e-3); from F = 0 the loop
+  acquires up to 2.5 MHz, and at 30 MHz `FREQ_INIT` must lie within 2 MHz
+  of the offset (`runs/loop-tolerance.rst`).
+- **Top flow.** Port windows from the layout's own references, setup repair
+  on global routes that only grows cells, ECO repairs that never shrink a
+  cell and keep 35 ps of setup in hold repair, and extraction as sign-off
+  extracts (`runs/top-port-windows.rst`).
+- **Target check of the top.** CI holds the top's floorplan (pins, layers,
+  keep-outs, tile places and orientations, settings against the
+  specification), and `make signoff` and `make release` run every rule on
+  both placed levels (`runs/top-targets.rst`).
+- **Own check `net_parasitics`.** Every loaded net of each level's routed
+  netlist must have parasitics in that level's SPEF at every corner.
 
-- **Port windows from the layout's own references.** After the clock tree
-  and again before the ECO, the top's stage reads its netlist and
-  parasitics flat beside the tiles' routed ones, in a session of its own,
-  where the SDC picks the port budgets' reference as the own flat timing
-  check does. Each port then gets a delay from that flat reference and one
-  from sign-off's reference (the top's register nearest the mean, corner by
-  corner), and the timer takes the strictest. `make port-reference-table`
-  sets the ECO's flat reference beside the flat check's on the finished
-  top: they agree within 0.6 ps at both corners and on both sides (`runs/top-port-windows.rst`).
-- **Repairs that spend no met slack.** Setup repair on global routes only
-  grows cells and adds buffers, with area priced low; no repair of the ECO
-  makes a cell smaller; hold repair in the ECO keeps 35 ps of setup; delay
-  cells on paths under that margin come out again where hold keeps its
-  margin. The tile's repair was tried with the same rule, which gained 3.4
-  to 4.0 ps of setup and cost 0.1 ps of hold against 1.1's +10.1 ps, so the
-  tile was left as it was.
-- **Extraction as sign-off's.** The router's own extraction read the top's
-  long buses 20 to 25 ps faster than the sign-off command's, and the flow's
-  timer, given that command's parasitics, agreed with it within 0.3 ps. The
-  top is now extracted in OpenROAD from its DEF with the kit's rules and via
-  resistance (`tools/README.rst`).
-- **Loaded nets without parasitics.** The own check `net_parasitics`
-  (tile and top) takes every net with a load in the level's routed netlist
-  and fails if the level's SPEF lacks it at any corner; its self-test fails
-  on the annotation fixture's block, whose loaded output has no wire. On this
-  build: tile 35,532 loaded nets, top 46,315, all annotated at SS, TT
-  and FF. This closes the gap of release 1.1's note, in which the timing
-  tool's report could leave out a loaded driver whose tile-side wire was
-  missing: such a wire is now missing from the tile's own SPEF, which this
-  check reads.
-- **Release order.** `make release` now runs the top's sign-off after the
-  tile's and the own checks, and builds the hand-off last, with each level's
-  `report.json` from the sign-off command in it.
-
-| figure | release 1.1 | `make signoff` at 3ac0b60 | job's target |
-|---|---|---|---|
-| top sign-off, func setup at SS | +4.4 ps | +38.1 ps | >= +30 ps |
-| top sign-off, func / shift hold at FF | +5.7 / +3.0 ps | +7.8 / +7.8 ps | >= +5.7 / +3.0 ps |
-| tile sign-off, setup / hold | +11.1 / +10.1 ps | +11.1 / +10.1 ps (tile unchanged) | no worse |
-| own flat timing, setup / soft_ / hold func, shift | +21.2 / +24.5 / +7.2, +7.2 ps | +21.2 / +36.2 / +7.8, +7.8 ps | >= +21.2 / +20 / +5 ps |
-| top's own cell area | 5,082.6 um2 | 5,294.1 um2 | reported |
-| block power at TT on the workload | 382.4 mW | 383.8 mW | reported |
-| block half-rate power | 58.16% | 58.12% | <= 60% |
-| top's second start, func setup at SS | not run | -1.5 ps (placement seed 2) | within 15 ps of the first |
+| figure | release 1.1 | `make signoff` at 7ea9994 |
+|---|---|---|
+| top sign-off, setup at SS | +4.4 ps | +52.7 ps (inside the matrix update) |
+| top sign-off, hold at FF, func / shift | +5.7 / +3.0 ps | +4.3 / +4.3 ps (`eq_data[306]` into the south bank) |
+| tile sign-off, setup / hold | +11.1 / +10.1 ps | +11.1 / +10.1 ps |
+| own flat timing, setup at SS / hold at FF, func and shift | +21.2 / +7.2, +7.2 ps | +21.2 / +9.8, +8.4 ps |
+| top's own cells synthesized, cell area | 18,083, 5,082.6 um2 | 18,150, 5,210.9 um2 |
+| block power at TT on the workload | 382.4 mW | 382.9 mW |
+| block idle and half-rate power | 3.70%, 58.16% | 3.77%, 58.20% |
 
 Open, and why:
 
-- **The second start.** With placement seed 2 the same flow reads -1.5 ps
-  of setup at SS on `eq_valid` into the clock gate of the south bank's lane
-  10, against +38.1 ps. `eq_valid` enables the bank's sixteen clock gates,
-  which take their clock about 120 ps before the registers behind them, and
-  also reaches those registers, whose hold wants delay; in the second start a
-  delay cell for that hold stands on the port's own net, ahead of both. The
-  broadcast into tile 10 also reads +22.4 ps there, against more than +50.
-  Hold padding on the branch to the registers alone, or a tree for
-  `eq_valid` from the middle of the bank, would act on the first cause; neither
-  was tried.
-- **Release 1.2** itself: `make release` from a clean clone was not run.
-  The record run above ended late in the session, a release run takes about
-  three hours alone on the machine, and the second start's spread has a
-  cause read but no mend. The target table below gives release 1.1's figures
-  except where a row names 3ac0b60.
+- **No release of this RTL.** `make release` from a clean clone was not run
+  on it.
+- **A second start of the top.** On the layout of 3ac0b60, before R24, a
+  start from placement seed 2 read -1.5 ps of setup on `eq_valid` into a
+  clock gate of the south bank, 39.6 ps from the first start. `eq_valid`
+  enables the bank's sixteen clock gates, which take their clock about
+  120 ps before the registers behind them, and also reaches those registers,
+  whose hold wants delay, and a delay cell for that hold stood on the port's
+  own net (`runs/release-1.2.rst`). It was not mended, and no second start
+  was made on the present RTL.
+- CI takes about 35 minutes against an aim of about 20 (`runs/ci-time.rst`).
 
 ## Release 1.1
 
@@ -245,11 +228,9 @@ Open, with its reason:
 
 ## Targets
 
-Every figure is from release 1.1 (`make release` at 1690559) unless it
-names 3ac0b60, whose figures come from `make signoff` and the own checks on
-the build of that commit (runs record "Release 1.2"). Its layouts are identical to those of release 1.0 (de49e48)
-and of the release run at 01965c4, and the layout and timing figures of the
-three runs agree.
+Every figure is from `make signoff` at 7ea9994 and the own checks of that
+run, on the build of that commit (`runs/phase-advance.rst`), unless it names
+release 1.1 (`make release` at 1690559).
 Figures of the sign-off command come from its runs on the tile and on the
 top (the tiles by their views), the others from the project's own checks
 (`make own-checks`, `checks/`), which cover what the command does not
@@ -260,32 +241,32 @@ the target check's self-test, not build products.
 
 | target | limit | measured | source | status |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 32 ps uncertainty | slack >= 0 at 1,070 ps | tile +11.1 ps; top +38.1 ps (`eq_data[268]` into the south bank) at 3ac0b60, +4.4 ps in release 1.1; flat across both levels +21.2 ps, soft_ outputs +36.2 ps at 3ac0b60 | tile and top sign-off; own flat timing | closed |
-| hold at FF, 10 ps uncertainty | slack >= 0 | tile +10.1 ps; top +7.8 ps in func and shift at 3ac0b60 (release 1.1: +5.7, +3.0 ps); flat +7.8 ps in both modes at 3ac0b60 | as above | closed |
+| setup at SS, 5% OCV, 32 ps uncertainty | slack >= 0 at 1,070 ps | tile +11.1 ps; top +52.7 ps (inside the matrix update); flat across both levels +21.2 ps | tile and top sign-off; own flat timing | closed |
+| hold at FF, 10 ps uncertainty | slack >= 0 | tile +10.1 ps; top +4.3 ps in func and shift (`eq_data[306]` into the south bank); flat +9.8 ps func, +8.4 ps shift | as above | closed |
 | configuration clock | 250 MHz, 120 ps | met in the top's timing, crossings bounded at 1.0 ns | top sign-off | closed |
 | port budgets | eq_ 480 ps in, soft_ 695 ps out, reg_ 2.0 ns | met at the top and flat, port registers within the sign-off's bound of their mean | top sign-off; own flat timing | closed |
-| core skew, flat | <= 100 ps | 47.8 ps over 75,131 registers at 3ac0b60 (release 1.1: 40.0 ps) | own clock check | closed |
-| mean insertion delay, flat | 595 ps | 592.4 ps at SS at 3ac0b60 (tolerance 10 ps, Longan-PPT specification, insertion delay) | own clock check | closed |
-| tile clock tree | <= 280 ps, skew <= 50 ps | 154.1 ps, 20.5 ps | tile sign-off | closed |
-| port banks | within 25 ps of each bank's mean | south 17.1 ps, north 14.5 ps at 3ac0b60 | own clock check | closed |
+| core skew, flat | <= 100 ps | 44.8 ps over 75,131 registers | own clock check | closed |
+| mean insertion delay, flat | 595 ps | 593.7 ps at SS (tolerance 10 ps, Longan-PPT specification, insertion delay) | own clock check | closed |
+| tile clock tree | <= 280 ps, skew <= 50 ps | 170.0 ps, 22.7 ps | own tile clock check | closed |
+| port banks | within 25 ps of each bank's mean | south 583.0 to 602.0 ps about a mean of 594.4 ps, north 582.8 to 611.8 ps about 594.1 ps (at most 17.7 ps off) | own clock check | closed |
 | tile utilization | 58% routed | 57.8% | tile sign-off, own check | closed |
 | channels between tiles | <= 12 um | 11.98 um | own check | closed |
 | routing layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | as set | routing checks of both sign-off runs; target check of both levels | closed |
-| static IR drop | 0.6% tile, 2.4% top | tile 0.45%; top 1.99% VDD, 2.01% VSS | tile and top sign-off | closed |
-| SLVT share | <= 35% of cells | tile 18.1%, top 7.1%, both levels 17.3% at 3ac0b60 (release 1.1: top 10.2%, both 17.5%) | own check | closed |
-| idle and half-rate power | <= 15% and <= 60% of full load, whole block | block 3.69% and 58.12% at 3ac0b60 (release 1.1: 3.70% and 58.16%; sixteen tiles 3.36% and 57.15%), zero-delay activity, so glitch power left out | own block power check | closed |
+| static IR drop | 0.6% tile, 2.4% top | tile 0.45% (release 1.1, same tile); top 1.99% VDD, 2.00% VSS | tile and top sign-off | closed |
+| SLVT share | <= 35% of cells | tile 18.1%, top 10.5%, both levels 17.5% | own check | closed |
+| idle and half-rate power | <= 15% and <= 60% of full load, whole block | block 3.77% and 58.20% (a tile 3.36% and 57.14%, the top 3.74% and 58.19%), zero-delay activity, so glitch power left out | own block power check | closed |
 | flops behind clock gates | >= 92% | tile 98.74%, top 96.51% | own check | closed |
 | operand isolation | no toggles in an unselected lane's error unit or a disabled phase | 0 in the unit, its input logic and both rotators | own check | closed |
 | throughput | 16 symbols per cycle | 16 on the block's bench, 1 a tile on the tile's bench | bench workload of each sign-off run | closed |
 | loop latency | <= 26 cycles | 20 | specification, bench bit-exact against the model | closed |
-| size | tile about 26,000, top about 14,000 of its own | tile 26,187; top 18,083 of its own synthesized, the plan's figure corrected by unit (Longan-PPT specification, size) | size check in both sign-off runs | closed |
+| size | tile about 26,000, top about 14,000 of its own | tile 26,187; top 18,150 of its own synthesized (18,083 before R24), the plan's figure of 18,100 corrected by unit (Longan-PPT specification, size) | size check in both sign-off runs | closed |
 | scan | 8 chains a tile, 3 + 1 in the top | 132 chains shift clean, 557 to 558 flops a tile chain | own scan shift check | closed |
 | reset to a known state | no control output unknown | 0 unknown after reset | own four-state check | closed |
-| mutants | 26 of 30, 14 of 20 control | top 28 of 30, 16 of 20 by the block's bench; tile 29 of 30, 16 of 20 by its own bench (28 and 12 by the block's bench in release 1.0) | both sign-off runs | closed |
-| DRC and LVS | clean | 0 violations in the windows drawn: tile 36 of 98 windows, top 404 of 2,016 at the default draw, and two more draws a level (`runs/drc-seeds.rst`); markers in rules that stock blocks also break are not judged. LVS traces metal and vias to the cells' pins, extracts no device (no ASAP7 deck), and does not look inside the tile at the top | both sign-off runs; DRC seed runs | closed within that scope |
-| equivalence to the RTL | proved | proved with `scan_en` = 0, scan outputs not compared; 1,101 of the tile's 13,717 and 483 of the top's 22,139 compare points rest on 64 random runs of 20,000 cycles, not on a proof | rtl and equiv checks of both sign-off runs | closed within that scope |
+| mutants | 26 of 30, 14 of 20 control | top 27 of 30, 17 of 20 by the block's bench; tile 29 of 30, 16 of 20 by its own bench. Survivors at the top: 12 (the sine stage's angle bit 1 stuck at 0, which the case `zeros` catches since 894f075, by a run on a mutated copy; sign-off's mutants not run again), 14 and 117 (a reset term of the broadcast's clock gate), 22 (a rotated bit in tile 14's search), 101 and 102 (a tile's clock-gate enables) | both sign-off runs | closed, survivors listed |
+| DRC and LVS | clean | 0 violations in the windows drawn: tile 36 of 98 windows, top 404 of 2,016 at the default draw; two more draws a level on the layouts of release 1.1 (`runs/drc-seeds.rst`); markers in rules that stock blocks also break are not judged. LVS traces metal and vias to the cells' pins, extracts no device (no ASAP7 deck), and does not look inside the tile at the top | both sign-off runs; DRC seed runs | closed within that scope |
+| equivalence to the RTL | proved | proved with `scan_en` = 0, scan outputs not compared; 1,101 of the tile's 13,717 and 85 of the top's 22,139 compare points rest on 64 random runs of 20,000 cycles, not on a proof | rtl and equiv checks of both sign-off runs | closed within that scope |
 | outline | tile <= 8,172.3 um2, top <= 193,491.8 um2 at 2:1 | 8,172.3 um2; 193,491.8 um2, 2.0 | goals of both sign-off runs | closed |
-| pin sides | `eq_` south, `soft_` north, register port and both clocks west | every one of the top's 1,247 pins on its planned edge and layer, on the top placed from 3f2d16c (`runs/top-targets.rst`) | target check | closed |
+| pin sides | `eq_` south, `soft_` north, register port and both clocks west | every one of the top's 1,247 pins on its planned edge and layer on the placed top, 2,637 checks of the top and 1,981 of the tile passed (`make check-targets` in `make signoff`; CI on the top's floorplan, `runs/top-targets.rst`) | target check | closed |
 
 ## Repository
 
