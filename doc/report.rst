@@ -3,21 +3,17 @@ Longan-PPT power and timing report
 
 Longan-PPT is an ASAP7 hard macro at 935 MHz with sixteen instances of
 ``longan_tile`` under the control top ``longan``. This report gathers its
-timing, power and implementation figures for the hand-off. The block is
-signed off: under the release bars of release 1.1 (1690559) the tile, with
-its own bench at its ports, and then the top give SIGNOFF PASS, and every
-own check passes. The hand-off's copy of this report was written before the
-top's verdict.
+timing, power and implementation figures for the hand-off. The present RTL
+includes design review R24 (the loop phase advances with the blocks that
+pass), and ``make signoff`` at 7ea9994 gives SIGNOFF PASS at both levels,
+with every own check and the target check passing. No release has been cut
+from this RTL. Release 1.1 (1690559), the last release, has the RTL before
+R24.
 
-Release 1.2 is not cut. Its timing tables below (top and flat) come from
-``make signoff`` and the own checks on the build of 3ac0b60, where the top's
-flow was reworked; the rest of this report is release 1.1's.
-
-Each figure names one of these runs. All were made on one build of both
-levels from a clean checkout of 01965c4. Releases 1.0 (de49e48) and 1.1
-(1690559) rebuilt the same layouts, and their runs read the same timing and
-layout figures. The power figures of the sign-off command are those of
-release 1.1, where the tile is measured on its own bench.
+Each figure names one of these runs. The tile's netlist is the same before
+and after R24, so its layout and timing are those of releases 1.0 and 1.1,
+which rebuilt the same layouts from a clean checkout of 01965c4. The top
+was laid out again from the RTL of R24 in the build of 7ea9994.
 
 .. list-table::
    :header-rows: 1
@@ -25,13 +21,13 @@ release 1.1, where the tile is measured on its own bench.
    * - run
      - what was run
    * - tile sign-off
-     - the sign-off command on the tile, inside ``make signoff`` (release run)
+     - the sign-off command on the tile, inside ``make signoff`` at 7ea9994 (timing as in releases 1.0 and 1.1)
    * - top sign-off
-     - the sign-off command on the top, tiles by their Liberty views, inside ``make signoff``
+     - the sign-off command on the top, tiles by their Liberty views, inside ``make signoff`` at 7ea9994
    * - own checks
-     - the project's own checks inside ``make signoff``, and again with the scripts of 95090d6, which also write full port paths and time the block's Liberty views
-   * - hand-off
-     - ``make handoff`` on the same build, after ``make signoff``
+     - the project's own checks inside ``make signoff`` at 7ea9994
+   * - release 1.1
+     - ``make release`` at 1690559, for the figures that name it
 
 Timing
 ------
@@ -65,37 +61,34 @@ every case.
      - tile sign-off
    * - top, tiles by their views
      - func
-     - +38.1 ps
-     - +7.8 ps
-     - setup ``eq_data[268]`` to ``u_in_bank.g_lane[8]``, hold ``u_bridge.freq_init[0]`` to the scan-in of ``u_broadcast.reset_n_q``
-     - top sign-off at 3ac0b60
+     - +52.7 ps
+     - +4.3 ps
+     - setup ``u_matrix.squares[17]`` to ``u_matrix.correction[1][9]``, hold ``eq_data[306]`` to ``u_in_bank.g_lane[9]``
+     - top sign-off
    * - top, tiles by their views
      - shift
-     - +686.0 ps
-     - +7.8 ps
-     - setup on the crossing from ``cfg_clk`` (``u_regs.a_init_im[3]``), hold as in func
-     - top sign-off at 3ac0b60
+     - +704.1 ps
+     - +4.3 ps
+     - setup on the crossing from ``cfg_clk`` (``u_regs.mu_b[4]``), hold as in func
+     - top sign-off
 
-The top's rows are those of ``make signoff`` at 3ac0b60, on the layout of
-the measured port windows, the extraction as sign-off's and repairs that
-spend no met slack (runs record "Top: port windows from the measured
-references, extraction as sign-off's, and repair that spends no met slack").
-Release 1.1 read +4.4 / +5.7 ps in func and +689.6 / +3.0 ps in shift. The
-tile's rows are unchanged. A second start of the same top flow from another
-placement seed reads -1.5 ps of setup at SS (``eq_valid`` into a south-bank
-clock gate), so this layout is not released.
+The top's flow sets its port windows from the references measured on the
+layout, extracts as sign-off extracts, and repairs without spending met
+slack (runs record "Top: port windows from the measured references,
+extraction as sign-off's, and repair that spends no met slack"). Release 1.1
+read +4.4 / +5.7 ps in func and +689.6 / +3.0 ps in shift.
 
 Flat
 ~~~~
 
 Both levels' routed netlists are timed together, each tile with its own
-parasitics under its instance path (own flat timing check on the build of
-3ac0b60; the top's parasitics come from its extraction in OpenROAD, the
-tile's from the router's). 169 drivers have no parasitics, none with a load,
-and the check fails on any driver without parasitics that has a load. The
-own check ``net_parasitics`` reads every loaded net of each level's routed
-netlist against that level's SPEF: 35,532 in the tile and 46,315 in the top,
-all annotated at SS, TT and FF.
+parasitics under its instance path (own flat timing check). The top's
+parasitics come from its extraction in OpenROAD, the tile's from the
+router's. 173 drivers have no parasitics, none with a load, and the check
+fails on any driver without parasitics that has a load. The own check
+``net_parasitics`` reads every loaded net of each level's routed netlist
+against that level's SPEF: 35,532 in the tile and 45,416 in the top, all
+annotated at SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -107,19 +100,19 @@ all annotated at SS, TT and FF.
    * - func
      - SS
      - +21.2 ps
-     - +20.8 ps
+     - +23.9 ps
    * - func
      - FF
-     - +188.6 ps
-     - +7.8 ps
+     - +182.1 ps
+     - +9.8 ps
    * - shift
      - SS
-     - +685.9 ps
-     - +20.8 ps
+     - +704.1 ps
+     - +23.9 ps
    * - shift
      - FF
-     - +858.4 ps
-     - +7.8 ps
+     - +857.4 ps
+     - +8.4 ps
 
 Worst path of each group in functional mode, flat. A crossing is bounded at
 1.0 ns and has no hold check.
@@ -133,49 +126,48 @@ Worst path of each group in functional mode, flat. A crossing is bounded at
      - hold at FF
      - path
    * - input to register, ``eq_``
-     - +36.7 ps
-     - ``eq_data[268]`` to ``u_in_bank.g_lane[8]``
-     - +25.2 ps
-     - ``eq_data[310]`` to ``u_in_bank.g_lane[9]``
+     - +89.3 ps
+     - ``eq_data[423]`` to ``u_in_bank.g_lane[13]``
+     - +17.1 ps
+     - ``eq_data[306]`` to ``u_in_bank.g_lane[9]``
    * - input to register, ``reg_``
-     - +1,158.9 ps
-     - ``reg_addr[10]`` to ``u_regs.reg_rdata``
-     - +11.5 ps
-     - ``reg_wdata[17]`` to ``u_regs.a_init_im``
+     - +1,110.9 ps
+     - ``reg_addr[11]`` to ``u_regs.reg_rdata``
+     - +13.2 ps
+     - ``reg_wdata[25]`` to ``u_regs.a_init_im``
    * - register to register
      - +21.2 ps
-     - inside ``u_tile_0``, ``u_error.cos_10`` to ``w_im_11``
-     - +7.8 ps
-     - ``u_bridge.freq_init[0]`` to the scan-in of ``u_broadcast.reset_n_q``
+     - inside ``u_tile_5``, ``u_error.cos_10`` to ``w_im_11``
+     - +9.8 ps
+     - ``u_out_bank.g_lane[1].lane_data[4]`` to the scan-in of ``lane_data[9]``
    * - register to output, ``soft_``
-     - +36.2 ps
-     - ``u_out_bank.g_lane[6]`` to ``soft_data[161]``
-     - +11.1 ps
-     - ``u_out_bank.g_lane[13]`` to ``soft_data[318]``
+     - +32.1 ps
+     - ``u_out_bank.g_lane[10]`` to ``soft_data[258]``
+     - +17.3 ps
+     - ``u_out_bank.g_lane[11]`` to ``soft_data[268]``
    * - register to output, ``reg_``
-     - +1,599.8 ps
-     - ``u_regs.reg_ack``
-     - +62.1 ps
-     - ``u_regs.reg_rdata[24]``
+     - +1,591.6 ps
+     - ``u_regs.reg_rdata[13]``
+     - +65.4 ps
+     - ``u_regs.reg_rdata[27]``
    * - crossing, ``clk`` to ``cfg_clk``
-     - +780.8 ps
+     - +796.6 ps
      - ``u_bridge.snap_defaults`` to ``u_regs.snap_defaults``
      -
      -
    * - crossing, ``cfg_clk`` to ``clk``
-     - +685.9 ps
-     - ``u_regs.a_init_im`` to ``u_bridge.a_init_im``
+     - +704.1 ps
+     - ``u_regs.mu_b`` to ``u_bridge.mu_b``
      -
      -
 
-The top's flow now sets the port windows from both references, the flat
+The top's flow sets the port windows from both references, the flat
 block's (a tile register at the mean clock arrival of all registers) and
 sign-off's (the top's own register nearest the mean of the top's), measured
-on the layout, and the timer takes the strictest of them; the flat check's
-references lie within 0.6 ps of those the flow used (runs record "Top: port
-windows from the measured references, extraction as sign-off's, and repair
-that spends no met slack"). Release 1.1's figures were +4.4 ps of setup at
-the top and +24.5 ps on the ``soft_`` outputs flat.
+on the layout, and the timer takes the strictest of them. On the build of
+7ea9994 the flat check's references lie within 0.5 ps of those the flow used
+(``make port-reference-table``). Release 1.1's figures were +4.4 ps of
+setup at the top and +24.5 ps on the ``soft_`` outputs flat.
 
 Power
 -----
@@ -193,35 +185,35 @@ Standard-cell power at TT over the last 1,024 cycles of each bench run
      - half / full
      - idle / full
    * - sixteen tiles
-     - 300.68 mW
-     - 171.84 mW
+     - 300.75 mW
+     - 171.85 mW
      - 10.11 mW
-     - 57.15%
+     - 57.14%
      - 3.36%
    * - one tile, lane selected (0, 4, 8, 12)
-     - 22.32 to 22.56 mW
+     - 22.31 to 22.56 mW
      - 12.59 to 12.66 mW
      - 0.63 mW
-     - 56.09 to 56.39%
+     - 56.09 to 56.42%
      - 2.80 to 2.83%
    * - one tile, lane not selected
      - 17.43 to 17.65 mW
      - 9.71 to 10.19 mW
      - 0.63 mW
-     - 55.69 to 58.01%
+     - 55.69 to 57.97%
      - 3.58 to 3.63%
    * - top, its own cells
-     - 32.38 mW
-     - 21.88 mW
-     - 2.20 mW
-     - 67.6%
-     - 6.8%
+     - 32.41 mW
+     - 22.05 mW
+     - 2.44 mW
+     - 68.05%
+     - 7.52%
    * - block
-     - 333.06 mW
-     - 193.72 mW
-     - 12.31 mW
-     - 58.16%
-     - 3.70%
+     - 333.15 mW
+     - 193.90 mW
+     - 12.55 mW
+     - 58.20%
+     - 3.77%
    * - limit, block
      -
      -
@@ -242,19 +234,19 @@ the same values at every compared output. Their power is the top's report
 less the tiles, read as their TT Liberty views. The block is the sum of the
 sixteen tiles and the top for each run, and the ratios are ratios of those
 sums. The sum leaves out the switching of the top's nets that the tiles
-drive (3.40 mW on the workload, 2.16 mW at half rate, none in idle), which
+drive (3.38 mW on the workload, 2.15 mW at half rate, none in idle), which
 the replays count only as the tile SDC's 5 fF port load. The own top power
-check runs the bench on the whole routed block at once and reads 335.22,
-194.94 and 12.31 mW, or 58.15% and 3.67%.
+check runs the bench on the whole routed block at once and reads 335.29,
+195.11 and 12.54 mW, or 58.19% and 3.74%.
 
-The top's own cells alone reach 67.6% at half rate, mostly in combinational
-logic. Which of its units keep that power up was not traced. The limit
-applies to the whole block, which meets it with 1.8 points to spare.
+The top's own cells alone reach 68.05% at half rate. Which of its units keep
+that power up was not traced. The limit applies to the whole block, which
+meets it with 1.8 points to spare.
 
-Sign-off reads 21.93 mW for the tile (tile sign-off, its own bench replaying
-tile 0 of the block's workload) and 382.4 mW for the block on the workload
-(top sign-off, release 1.1). The block figure counts every tile at the tile
-run's 21.93 mW, near the 22.3 to 22.6 mW of a selected lane here,
+Sign-off reads 21.92 mW for the tile (tile sign-off, its own bench replaying
+tile 0 of the block's workload) and 382.9 mW for the block on the workload
+(top sign-off). The block figure counts every tile at the tile
+run's 21.92 mW, near the 22.3 to 22.6 mW of a selected lane here,
 while twelve of the sixteen lanes are not selected by default.
 
 Implementation
@@ -270,22 +262,22 @@ Implementation
      - run
    * - cells, synthesized
      - 26,187
-     - 18,083
+     - 18,150
      -
      - tile sign-off, top sign-off
    * - cells, counted by sign-off
      -
      -
-     - 436,925
+     - 436,992
      - top sign-off
    * - cells, routed, without fill
      - 30,339
-     - 38,817
-     - 524,241
+     - 39,148
+     - 524,572
      - own checks
    * - SLVT share of cells (at most 35%)
      - 18.1%
-     - 10.2%
+     - 10.5%
      - 17.5%
      - own checks
    * - flops behind clock gates (at least 92%)
@@ -317,20 +309,20 @@ Clock insertion delay at SS, without derates (own clock checks):
      - target
    * - every core register, flat
      - 75,131
-     - 593.2 ps
-     - 576.2 to 616.2 ps
-     - 40.0 ps
+     - 593.7 ps
+     - 573.8 to 618.6 ps
+     - 44.8 ps
      - 595 ps, skew at most 100 ps
    * - south bank
      - 514
-     - 600.9 ps
-     - 589.0 to 610.6 ps
-     - 11.9 ps from its mean
+     - 594.4 ps
+     - 583.0 to 602.0 ps
+     - 11.4 ps from its mean
      - at most 25 ps
    * - north bank
      - 430
-     - 591.4 ps
-     - 582.2 to 609.1 ps
+     - 594.1 ps
+     - 582.8 to 611.8 ps
      - 17.7 ps from its mean
      - at most 25 ps
    * - a tile's own tree
@@ -340,7 +332,7 @@ Clock insertion delay at SS, without derates (own clock checks):
      - 22.7 ps
      - at most 280 ps, skew at most 50 ps
 
-At FF the flat mean is 396.4 ps with 44.5 ps of skew (own flat timing
+At FF the flat mean is 401.7 ps with 43.3 ps of skew (own flat timing
 check). The mean is held to 595 ps within 10 ps (Longan-PPT specification,
 insertion delay). The tile sign-off reads 154.1 ps and 20.5 ps for the tile's tree.
 
@@ -417,8 +409,8 @@ Scope of the sign-off checks
 ----------------------------
 
 The sign-off command prints what its checks leave out, and the figures above
-stand within these limits. The tile's notes are from its run inside
-``make signoff`` at 4381e93, the top's from its runs on the same layouts.
+stand within these limits. The notes are from the runs inside
+``make signoff`` at 7ea9994.
 
 - DRC runs the kit's deck on windows that a seed draws, not on the whole
   die: 36 of the tile's 98 windows and 404 of the top's 2,016 at the
@@ -430,7 +422,7 @@ stand within these limits. The tile's notes are from its run inside
   is traced to its pins and not looked into.
 - The RTL comparison runs with ``scan_en`` = 0 only, and the scan outputs
   are not compared. 1,101 of the tile's 13,717 compare points
-  (``u_error.ey_12`` and others) and 483 of the top's 22,139
+  (``u_error.ey_12`` and others) and 85 of the top's 22,139
   (``u_matrix.correction`` and others) rest on 64 random runs of 20,000
   cycles, not on a proof.
 - Power takes its activity from a simulation without cell delays, so glitch

@@ -127,5 +127,5 @@ def phase_units(turns):
 
 
 def freq_register(offset):
-    """Loop frequency F (2^-8 phase units per full-rate update) for a carrier offset."""
+    """Loop frequency F (2^-8 phase units per block) for a carrier offset."""
     return int(round(offset / SYMBOL_RATE * TILES * PHASE_UNITS * 256))
