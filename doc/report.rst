@@ -340,14 +340,10 @@ Block Liberty view and flat timing at the ports
 -----------------------------------------------
 
 The block's Liberty views (hand-off) are timed alone under a wrapper, with
-ideal 20 ps edges at the pins and 5 fF loads (``make view-ports``, own checks
-with the scripts of the report's commit). The flat figures are taken from
-the worst port path of the flat check at the same corner, measured from the
-edge at the clock pin: for an input, the delay from the pin to the register
-plus its setup or hold time against the register's clock, and for an output
-the arrival at the pin. The flat check times with the 5% derates, and its
-clock-to-output figures are given here with the derate divided out, because
-the views' output arcs carry none while their setup and hold arcs do.
+ideal 20 ps edges at the pins and 5 fF loads (``make view-ports`` on the
+build of 7ea9994). The second column sets the SDC's BUFx4 port driver on
+``clk`` and ``cfg_clk``, which the flat check counts and the views leave out
+on purpose, because the chip drives those pins from its own tree.
 
 .. list-table::
    :header-rows: 1
@@ -356,54 +352,44 @@ the views' output arcs carry none while their setup and hold arcs do.
      - corner
      - Liberty view
      - view with the SDC's port driver
-     - flat
    * - ``eq_`` setup time
      - SS
-     - -136.8 ps
-     - -137.4 ps
-     - -137.5 ps
+     - -133.5 ps
+     - -135.4 ps
    * - ``reg_`` setup time
      - SS
-     - 581.1 ps
-     - 574.4 ps
-     - 575.2 ps
+     - 609.2 ps
+     - 605.1 ps
    * - ``soft_`` clock-to-output, latest
      - SS
-     - 827.1 ps
-     - 835.0 ps
-     - 834.4 ps
+     - 819.4 ps
+     - 826.8 ps
    * - ``reg_`` clock-to-output, latest
      - SS
-     - 391.9 ps
-     - 409.3 ps
-     - 408.3 ps
+     - 396.6 ps
+     - 411.2 ps
    * - ``eq_`` hold time
      - FF
-     - 334.3 ps
-     - 332.7 ps
-     - 333.2 ps
+     - 345.6 ps
+     - 337.5 ps
    * - ``reg_`` hold time
      - FF
-     - 61.8 ps
-     - 67.4 ps
-     - 67.5 ps
+     - 56.7 ps
+     - 61.4 ps
    * - ``soft_`` clock-to-output, earliest
      - FF
-     - 446.6 ps
-     - 447.3 ps
-     - 447.4 ps
+     - 463.2 ps
+     - 463.8 ps
    * - ``reg_`` clock-to-output, earliest
      - FF
-     - 175.9 ps
-     - 181.4 ps
-     - 180.9 ps
+     - 173.6 ps
+     - 177.8 ps
 
-The views differ from flat timing by up to 17 ps (``reg_`` outputs at SS),
-and the whole difference is the SDC's BUFx4 port driver on ``clk`` and
-``cfg_clk``, which the flat check counts and the views leave out on
-purpose, because the chip drives those pins from its own tree. With that
-driver set on the view's pins (second column) every figure comes within
-1 ps of flat timing.
+On the layouts of release 1.1 the view with the port driver came within
+1 ps of the flat check's worst port paths (pin to register with the
+register's setup or hold time, or clock pin to output with the derate
+divided out), and the views alone differed by up to 17 ps. On this build
+the flat side of that comparison was not worked out.
 
 Scope of the sign-off checks
 ----------------------------
