@@ -153,11 +153,37 @@ on the same machine::
 
 The function lane was not split into its parts' times.
 
+With the top's target check
+---------------------------
+
+The top's synthesis and early sign-off moved into the layout lane beside its
+new target check (runs record of the top's target check). ``.ci/run`` from a
+clean clone of 7ea9994, with an empty ``HOME`` and a bare environment,
+passed in 1,573 s. Nothing else ran on the machine after its first five
+minutes, in which the own checks' view timing of the same build ran on four
+threads::
+
+   step              threads  start s  end s  wall s  result
+   cases                   1        0      8       8  pass
+   function               13        0   1573    1573  pass
+   tile_place              1        0     42      42  pass
+   bump_map                1        8      8       0  pass
+   model_tests             1        8     73      65  pass
+   tile_proof              1       42    113      71  pass
+   check_selftests         1       73     97      24  pass
+   target_check            1      113    115       2  pass
+   top_synthesis           1      115    120       5  pass
+   top_targets             1      120    125       5  pass
+   early_tile              1      125    348     223  pass
+   early_top               1      348    471     123  pass
+   total                            0   1573    1573
+   ci: 12 passed, 0 failed
+
 Open
 ----
 
-- The aim of about 20 minutes is not met. Run 2 measured 2,157 s and the
-  landing run 1,723 s, against 2,371 s before. Tests that catch the survivors would shorten the last
+- The aim of about 20 minutes is not met. Run 2 measured 2,157 s, the
+  landing run 1,723 s and the run at 7ea9994 1,573 s, against 2,371 s before. Tests that catch the survivors would shorten the last
   phase, and nothing in the Makefile can shorten the first.
 - Neither run was made on an idle machine, and the old arrangement was not
   timed again under the same load.

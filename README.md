@@ -80,7 +80,9 @@ Open, and why:
   whose hold wants delay, and a delay cell for that hold stood on the port's
   own net (`runs/release-1.2.rst`). It was not mended, and no second start
   was made on the present RTL.
-- CI takes about 35 minutes against an aim of about 20 (`runs/ci-time.rst`).
+- CI takes about 26 minutes against an aim of about 20: `.ci/run` passed
+  from a clean clone of 7ea9994 with an empty HOME in 1,573 s, set by the
+  sign-off command's mutant analysis (`runs/ci-time.rst`).
 
 ## Release 1.1
 
@@ -291,7 +293,7 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the
 
 | command | does |
 |---|---|
-| `make ci` | the test command: cases current, the bump map current, model tests, sign-off of the design and bench with coverage and mutants on both levels (the tile's bench traces are built first), the tile's flow through placement with an equivalence proof of its placed netlist, early sign-off of both levels, the target check (every rule on the placed tile; on the top, pins, layers, keep-outs, tile places and orientations and the settings against the specification, on a floorplan with its power grid built from the CI netlist around an abstract of the placed tile, `runs/top-targets.rst`), its self-tests on a tile and a top fixture, and the own checks' self-tests, in three lanes side by side with each step's time printed at the end (1,723 s at 9141ba8 alone, 1,982 s at e14d542 beside a sign-off run, `runs/ci-time.rst`) |
+| `make ci` | the test command: cases current, the bump map current, model tests, sign-off of the design and bench with coverage and mutants on both levels (the tile's bench traces are built first), the tile's flow through placement with an equivalence proof of its placed netlist, early sign-off of both levels, the target check (every rule on the placed tile; on the top, pins, layers, keep-outs, tile places and orientations and the settings against the specification, on a floorplan with its power grid built from the CI netlist around an abstract of the placed tile, `runs/top-targets.rst`), its self-tests on a tile and a top fixture, and the own checks' self-tests, in three lanes side by side with each step's time printed at the end (1,573 s at 7ea9994, `runs/ci-time.rst`) |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on the tile and then the top with `--record`, the own checks, and every rule of the target check on both placed levels (`make check-targets`), which adds the top's utilization, cells clear of the tiles' halo, regions, scan chains and synchronizers to what CI checks |
 | `make handoff` | the views of the tile and the block (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and corner that reads without the sign-off command's SDC procedures), the register map and the report, into `build/handoff/` |
 | `make release` | both levels from a clean checkout, the sign-off command under the release bars (`--release`) on the tile and then the top, the own checks, the target check of both placed levels, and the hand-off with its SDC check |
