@@ -130,6 +130,21 @@ The figures of 3ac0b60 are from its ``make signoff`` (runs record "Release
 1.2"). The rise of 0.08 points in half-rate power was not traced to its
 cells.
 
+Mutants
+-------
+
+The top's sign-off caught 27 of 30 mutants over all modules and 17 of 20 in
+control logic (bars 26 and 14). One survivor lay in a unit that R24 touched:
+12, the sine stage's angle bit 1 stuck at 0, which delays a quadrant step
+only where the applied angle is exactly 0x2802. The case ``zeros`` now also
+loads the loop phase at 0x2802 with the loop frozen. A copy of the RTL with
+that change fails the new case (``soft_qjump expected 1 seen 0`` at cycle
+174) and passes the old one. ``signoff run --only bench,mutants`` at 9637027
+then read 28 of 30 and 17 of 20 at the top, and 29 of 30 and 16 of 20 at
+the tile on its own bench with the traces made again. The other survivors
+at the top (14, 22, 101, 102 and 117) change a clock gate's reset term or
+enable, or one rotated bit in tile 14's search, and have no better test yet.
+
 Not run
 -------
 
