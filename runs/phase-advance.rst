@@ -139,7 +139,7 @@ control logic (bars 26 and 14). One survivor lay in a unit that R24 touched:
 only where the applied angle is exactly 0x2802. The case ``zeros`` now also
 loads the loop phase at 0x2802 with the loop frozen. A copy of the RTL with
 that change fails the new case (``soft_qjump expected 1 seen 0`` at cycle
-174) and passes the old one. ``signoff run --only bench,mutants`` at 9637027
+174) and passes the old one. ``signoff run --only bench,mutants`` on the RTL and cases of 894f075
 then read 28 of 30 and 17 of 20 at the top, and 29 of 30 and 16 of 20 at
 the tile on its own bench with the traces made again. The other survivors
 at the top (14, 22, 101, 102 and 117) change a clock gate's reset term or

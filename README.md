@@ -264,7 +264,7 @@ the target check's self-test, not build products.
 | size | tile about 26,000, top about 14,000 of its own | tile 26,187; top 18,150 of its own synthesized (18,083 before R24), the plan's figure of 18,100 corrected by unit (Longan-PPT specification, size) | size check in both sign-off runs | closed |
 | scan | 8 chains a tile, 3 + 1 in the top | 132 chains shift clean, 557 to 558 flops a tile chain | own scan shift check | closed |
 | reset to a known state | no control output unknown | 0 unknown after reset | own four-state check | closed |
-| mutants | 26 of 30, 14 of 20 control | top 28 of 30, 17 of 20 by the block's bench (sign-off's bench and mutants at 9637027; 27 of 30 at 7ea9994, before the case `zeros` caught survivor 12); tile 29 of 30, 16 of 20 by its own bench. Survivors at the top: 14 and 117 (a reset term of the broadcast's clock gate), 22 (a rotated bit in tile 14's search), 101 and 102 (a tile's clock-gate enables) | both sign-off runs | closed, survivors listed |
+| mutants | 26 of 30, 14 of 20 control | top 28 of 30, 17 of 20 by the block's bench (sign-off's bench and mutants on the cases of 894f075; 27 of 30 at 7ea9994, before the case `zeros` caught survivor 12); tile 29 of 30, 16 of 20 by its own bench. Survivors at the top: 14 and 117 (a reset term of the broadcast's clock gate), 22 (a rotated bit in tile 14's search), 101 and 102 (a tile's clock-gate enables) | both sign-off runs | closed, survivors listed |
 | DRC and LVS | clean | 0 violations in the windows drawn: tile 36 of 98 windows, top 404 of 2,016 at the default draw; two more draws a level on the layouts of release 1.1 (`runs/drc-seeds.rst`); markers in rules that stock blocks also break are not judged. LVS traces metal and vias to the cells' pins, extracts no device (no ASAP7 deck), and does not look inside the tile at the top | both sign-off runs; DRC seed runs | closed within that scope |
 | equivalence to the RTL | proved | proved with `scan_en` = 0, scan outputs not compared; 1,101 of the tile's 13,717 and 85 of the top's 22,139 compare points rest on 64 random runs of 20,000 cycles, not on a proof | rtl and equiv checks of both sign-off runs | closed within that scope |
 | outline | tile <= 8,172.3 um2, top <= 193,491.8 um2 at 2:1 | 8,172.3 um2; 193,491.8 um2, 2.0 | goals of both sign-off runs | closed |
