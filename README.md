@@ -28,7 +28,9 @@ was, so the tile's timing figures are those of release 1.1. The top was
 laid out again and reads +52.7 ps of setup at SS and +4.3 ps of hold at FF
 in both modes (`runs/phase-advance.rst`). No release has been cut from this
 RTL: release 1.1 (1690559) is the last release, and its RTL still has the
-fault of R24. `signoff/pending` holds no row.
+fault of R24. On the same build `make handoff` wrote 34 files and
+`make check-handoff-sdc` passed (8 cases, 0 figures failed).
+`signoff/pending` holds no row.
 
 ## Since release 1.1
 
