@@ -277,12 +277,12 @@ that closes in one cycle. ``CTRL.FREEZE`` holds P as well as F. A reload
 loads P and F in place of any advance or update.
 
 The sine stage takes P + a' rnd(F, 8), where a' = 1 when the south bank
-holds a valid block, which the tiles take at the next edge. The set that
-rotates a block thus holds the advance of every valid block before it and
-not its own, whatever the gaps between them, and the sets of two
-consecutive valid blocks differ by one advance and the updates between
-them. This phase of the set is the P that the window wrap and the frame
-quadrant below use.
+holds a valid block and ``FREEZE`` is clear, the advance that P takes at
+the same edge. The set that rotates a block thus holds the advance of every
+valid block before it and not its own, whatever the gaps between them, and
+the sets of two consecutive valid blocks differ by one advance and the
+updates between them. This phase of the set is the P that the window wrap
+and the frame quadrant below use.
 
 Frame quadrant and the sine table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -382,7 +382,7 @@ class Core:
                                     steps=self.steps, updated=updated))
 
     def advanced(self, phase):
-        """P with the frequency advance of the block that the tiles take at this edge."""
+        """P with the advance that P takes at this edge: rnd(F, 8) for a valid block in the south bank, none under FREEZE."""
         if self.bank_valid and not self.config.freeze:
             return arith.phase_advance(phase, self.freq)
         return phase

@@ -24,7 +24,7 @@ module ctrl_phase
   // STATE
   output logic [PHASE_W-1:0]        phase,
   output logic signed [FREQ_W-1:0]  freq,
-  output logic [PHASE_W-1:0]        set_phase,      // P with the advance of the block in the south bank
+  output logic [PHASE_W-1:0]        set_phase,      // P with the advance that P takes at this edge
   output logic                      set_moved       // set_phase may differ from its last value
 );
 
