@@ -20,6 +20,7 @@ class Channel:
     pol_swing: float = 0.1          # rad
     pol_period: float = 2e5         # symbols per period of the rotation
     pol_retard: float = 0.3         # rad, phase between the two polarizations
+    pol_phase: float = 0.0          # rad, Jones phase p of the off-diagonal terms
 
 
 def qam_symbols(rng, count):
@@ -39,7 +40,11 @@ def carrier_phase(rng, count, channel):
 
 
 def jones(count, channel, start=0):
-    """Unitary Jones matrices of a slowly rotating polarization, shape (count, 2, 2)."""
+    """Unitary Jones matrices of a slowly rotating polarization, shape (count, 2, 2).
+
+    [[c, -s e^-jp], [s e^jp, conj(c)]] with c = cos(theta) e^(j alpha), s = sin(theta)
+    and p the channel's fixed Jones phase.
+    """
     n = np.arange(start, start + count)
     theta = channel.pol_angle + channel.pol_swing * np.sin(2 * math.pi * n / channel.pol_period)
     alpha = channel.pol_retard * np.sin(2 * math.pi * n / (1.7 * channel.pol_period))
@@ -47,8 +52,8 @@ def jones(count, channel, start=0):
     s = np.sin(theta)
     matrix = np.empty((count, 2, 2), dtype=complex)
     matrix[:, 0, 0] = c
-    matrix[:, 0, 1] = -s
-    matrix[:, 1, 0] = s
+    matrix[:, 0, 1] = -s * np.exp(-1j * channel.pol_phase)
+    matrix[:, 1, 0] = s * np.exp(1j * channel.pol_phase)
     matrix[:, 1, 1] = np.conj(c)
     return matrix
 
