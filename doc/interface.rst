@@ -254,7 +254,7 @@ Addresses are byte addresses. Registers marked shadow are written in the
      - ``FREQ_INIT``
      - RW shadow
      - 0
-     - 23:0 frequency loaded at reload, in 2^-8 phase units per block; a residual offset above 2.5 MHz needs it within 2 MHz of the offset
+     - 23:0 frequency loaded at reload, in 2^-8 phase units per block; a residual offset above 2 MHz needs it from 1 MHz short of the offset to 3 MHz beyond it
    * - 0x01C
      - ``A_INIT``
      - RW shadow

@@ -499,15 +499,18 @@ phases at 1/64 turn span +-22.5 degrees around the loop's phase, about
 degrees, which the per-tile search absorbs. The count of nine was set after
 the first synthesis to bring the tile nearest its planned size (run record
 on the tile's size); eight were planned, and would reach only +16.9 degrees
-on the positive side. We tolerate a
-combined linewidth of 100 kHz and a residual offset of 30 MHz. Tolerating
-them means that at high SNR fewer than 3e-3 of the decisions are wrong, from
-phase excursions past the search span, with F preset as below. From F = 0
-the loop acquires an offset of up to 2.5 MHz at the reset gains. A larger
-residual offset, up to 30 MHz, needs ``FREQ_INIT`` within 2 MHz of it,
-loaded with ``RELOAD``. The model's study of winner histograms, edge hits
-and cycle slips is in the run record for the step, and the measured error
-rates and acquisition range are in the run record on the loop's tolerance.
+on the positive side. We tolerate a combined linewidth of 100 kHz and a
+residual offset of 30 MHz. Tolerating them means that at high SNR fewer than
+3e-3 of the decisions are wrong, from phase excursions past the search span,
+with F preset as below. From F = 0 the loop acquires an offset of up to
+2 MHz at the reset gains. A larger residual offset, up to 30 MHz, needs
+``FREQ_INIT`` from 1 MHz short of the offset to 3 MHz beyond it, loaded with
+``RELOAD``. Both hold for an input whose polarization is turned by up to
+0.4 rad from the matrix's start, and a larger turn narrows them: at 0.5 rad
+the loop acquired at one of five Jones phases tried. The model's study of
+winner histograms, edge hits and cycle slips is in the run record for the
+step, and the measured error rates and acquisition range are in the run
+record on the loop's tolerance.
 
 Size
 ----

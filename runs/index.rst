@@ -563,7 +563,7 @@ from a run of the present history.
      -
      -
      -
-     - at most 8.6e-4 of decisions wrong at 30 MHz and 100 kHz; acquires 2.5 MHz from F = 0 and FREQ_INIT 2 MHz from a 30 MHz offset
+     - at most 8.6e-4 of decisions wrong at 30 MHz and 100 kHz; acquires 2.5 MHz from F = 0 and FREQ_INIT 2 MHz from a 30 MHz offset, for one slowly rotating polarization with PHASE_INIT at the carrier
      - loop-tolerance
    * - make signoff, loop phase advancing with the blocks (R24), top laid out again
      - 7ea9994
@@ -576,3 +576,14 @@ from a run of the present history.
      - 0 in the windows drawn
      - top 18,150 cells synthesized, 5,210.9 um2 of its own
      - phase-advance
+   * - loop window under fixed polarizations, PHASE_INIT at 0
+     - (d8703e8)
+     - model
+     - reference model at full rate
+     -
+     -
+     -
+     -
+     -
+     - at t = 0.4 rad: FREQ_INIT from 1 MHz short to 3 MHz beyond a 30 MHz offset acquired in every run, at most 1.8e-4 wrong with 100 kHz; 2 MHz from F = 0 in every run, 2.5 MHz failed once in 40; at 0.5 rad one Jones phase of five acquired
+     - loop-tolerance

@@ -46,9 +46,10 @@ fault of R24. On the same build `make handoff` wrote 34 files and
   bursts) fail before the change and pass after it. The loop latency stays
   at 20 cycles and the phase accumulate at one cycle. With F preset, at
   most 18 of 127,744 decisions are wrong at +30 or -30 MHz with 100 kHz of
-  linewidth (the specification's bound is 3e-3); from F = 0 the loop
-  acquires up to 2.5 MHz, and at 30 MHz `FREQ_INIT` must lie within 2 MHz
-  of the offset (`runs/loop-tolerance.rst`).
+  linewidth (the specification's bound is 3e-3). Under a fixed
+  polarization turned by up to 0.4 rad, with `PHASE_INIT` at 0, the loop
+  acquires up to 2 MHz from F = 0, and at 30 MHz needs `FREQ_INIT` from
+  1 MHz short of the offset to 3 MHz beyond it (`runs/loop-tolerance.rst`).
 - **Top flow.** Port windows from the layout's own references, setup repair
   on global routes that only grows cells, ECO repairs that never shrink a
   cell and keep 35 ps of setup in hold repair, and extraction as sign-off
