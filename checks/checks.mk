@@ -47,7 +47,7 @@ LATENCY_TOLERANCE_PS := 10
 
 TILE_CHECKS := scan_shift_tile clock_gating_tile threshold_share_tile utilization_tile clock_tile \
     isolation_tile power_ratio_tile net_parasitics_tile
-TOP_CHECKS  := reset_x channels_top scan_shift_top clock_gating_top threshold_share_top clock_top \
+TOP_CHECKS  := reset_x handshake channels_top scan_shift_top clock_gating_top threshold_share_top clock_top \
     flat_timing power_ratio_top power_ratio_block net_parasitics_top
 own_target   = check-$(subst _,-,$(1))
 
@@ -110,6 +110,17 @@ check-reset-x:
 	$(call check_simulation,-f tb/files.f checks/reset_x_tb.sv,reset_x_tb,$(CHECKS)/reset_x/sim.log)
 	$(CHECK_PYTHON) checks/sim_figures.py --log $(CHECKS)/reset_x/sim.log --figure unknown_after_reset --max 0 \
 	    --done 'RESETX DONE' --detail UNKNOWN --name reset_x --out $(CHECKS)/reset_x.json
+
+# REGISTER PORT HANDSHAKE
+# The top's RTL at the rated clocks: a write to COMMIT or SNAPSHOT taken at
+# the cfg_clk edge T has reg_ack high in the cycle after T + 3, and the port
+# takes the next transfer at T + 7 (interface notes, register port).
+check-handshake:
+	@rm -f $(CHECKS)/handshake.json
+	@mkdir -p $(CHECKS)/handshake
+	$(call check_simulation,-f tb/files.f checks/handshake_tb.sv,handshake_tb,$(CHECKS)/handshake/sim.log)
+	$(CHECK_PYTHON) checks/sim_figures.py --log $(CHECKS)/handshake/sim.log --figure handshake_misses --max 0 \
+	    --done 'HANDSHAKE DONE' --detail 'HANDSHAKE ' --name handshake --out $(CHECKS)/handshake.json
 
 # CLOCK GATING AND THRESHOLDS
 # Gating is read from the top's final netlist once it exists, else from its
@@ -332,6 +343,13 @@ selftest-reset-x:
 	$(call check_simulation,+define+RESET_X_PORTS_ONLY tests/fixtures/reset_x_unreset_read.sv checks/reset_x_tb.sv,reset_x_tb,$(SELFTEST)/reset_x.log)
 	$(call expect_failure,reset_x,$(CHECK_PYTHON) checks/sim_figures.py --log $(SELFTEST)/reset_x.log --figure unknown_after_reset --max 0 --done 'RESETX DONE' --detail UNKNOWN --name reset_x_fixture,reset_x_fixture unknown_after_reset)
 
+# A cfg_clk of 500 MHz, twice the rated one, leaves the crossing too few
+# cfg_clk edges, so every handshake misses its bounds.
+selftest-handshake:
+	@mkdir -p $(SELFTEST)
+	$(call check_simulation,+define+HANDSHAKE_CFG_PERIOD=2.0 -f tb/files.f checks/handshake_tb.sv,handshake_tb,$(SELFTEST)/handshake.log)
+	$(call expect_failure,handshake,$(CHECK_PYTHON) checks/sim_figures.py --log $(SELFTEST)/handshake.log --figure handshake_misses --max 0 --done 'HANDSHAKE DONE' --detail 'HANDSHAKE ' --name handshake_fixture,handshake_fixture handshake_misses)
+
 selftest-utilization:
 	$(call expect_failure,utilization,$(CHECK_PYTHON) checks/floorplan_figures.py utilization --def tests/fixtures/utilization_over.def $(LEF_FILES) --max-pct $(MAX_UTIL_PCT) --name utilization_fixture,utilization_fixture utilization_pct)
 
@@ -366,7 +384,7 @@ selftest-net-parasitics:
 	@grep -q '^note: SS: without parasitics: q$$' $(SELFTEST)/net_parasitics.txt \
 	    || { echo "selftest net_parasitics: the missing net is not q alone"; exit 1; }
 
-OWN_SELFTESTS := selftest-scan-shift selftest-clock-gating selftest-threshold-share selftest-reset-x \
+OWN_SELFTESTS := selftest-scan-shift selftest-clock-gating selftest-threshold-share selftest-reset-x selftest-handshake \
     selftest-utilization selftest-channels selftest-clock selftest-flat-timing selftest-isolation selftest-power-ratio \
     selftest-power-ratio-block selftest-net-parasitics
 

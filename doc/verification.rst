@@ -115,7 +115,25 @@ Not covered by the runs:
   after ``rst_n`` falls, so that the core still runs there is not checked.
 - The bench does not assert the bounds of a crossing's acknowledge (T + 3)
   and of the return to idle (T + 7), since the cases space handshakes more
-  widely.
+  widely. The own check ``handshake`` asserts both on the top's RTL at the
+  rated clocks (below); no gate-level run asserts them.
+
+Register port handshake
+-----------------------
+
+``make check-handshake`` runs ``checks/handshake_tb.sv`` on the top's RTL
+with ``clk`` at 1.07 ns and ``cfg_clk`` at 4.0 ns, in the own checks and in
+CI. After both resets it makes 200 rounds of a plain write, a write to
+``COMMIT`` in the cycle after that acknowledge, and a read in the cycle
+after the commit's acknowledge, and 200 the same with ``SNAPSHOT``. For
+each handshake taken at edge T it asserts ``reg_ack`` in the cycle after
+T + 3 and the next transfer taken at T + 7 (interface notes, register
+port). The clocks' ratio moves their phase from one handshake to the next,
+and the check fails unless the phases of ``clk`` at T fall in all ten
+tenths of its period. Its self-test runs ``cfg_clk`` at 2.0 ns, where every
+handshake acknowledges at T + 4 and frees the port at T + 9, and must fail.
+It leaves out core resets during a handshake, other clock ratios and the
+gate-level netlists.
 
 Clock gates
 -----------
