@@ -452,6 +452,7 @@ ci-lane-checks:
 	$(call ci_step,bump_map,1,check-bumps)
 	$(call ci_step,model_tests,1,model-test)
 	$(call ci_step,handshake,1,check-handshake)
+	$(call ci_step,reset_timing,1,check-reset-timing)
 	$(call ci_step,check_selftests,1,own-checks-selftest)
 
 # Every lane runs to its end, so that the summary lists all failures.

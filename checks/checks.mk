@@ -47,7 +47,7 @@ LATENCY_TOLERANCE_PS := 10
 
 TILE_CHECKS := scan_shift_tile clock_gating_tile threshold_share_tile utilization_tile clock_tile \
     isolation_tile power_ratio_tile net_parasitics_tile
-TOP_CHECKS  := reset_x handshake channels_top scan_shift_top clock_gating_top threshold_share_top clock_top \
+TOP_CHECKS  := reset_x handshake reset_timing channels_top scan_shift_top clock_gating_top threshold_share_top clock_top \
     flat_timing power_ratio_top power_ratio_block net_parasitics_top
 own_target   = check-$(subst _,-,$(1))
 
@@ -121,6 +121,16 @@ check-handshake:
 	$(call check_simulation,-f tb/files.f checks/handshake_tb.sv,handshake_tb,$(CHECKS)/handshake/sim.log)
 	$(CHECK_PYTHON) checks/sim_figures.py --log $(CHECKS)/handshake/sim.log --figure handshake_misses --max 0 \
 	    --done 'HANDSHAKE DONE' --detail 'HANDSHAKE ' --name handshake --out $(CHECKS)/handshake.json
+
+# RESET TIMING AT THE PORTS
+# The top's RTL: the edges at which each reset takes hold and lets go, as the
+# interface notes give them (resets).
+check-reset-timing:
+	@rm -f $(CHECKS)/reset_timing.json
+	@mkdir -p $(CHECKS)/reset_timing
+	$(call check_simulation,-f tb/files.f checks/reset_timing_tb.sv,reset_timing_tb,$(CHECKS)/reset_timing/sim.log)
+	$(CHECK_PYTHON) checks/sim_figures.py --log $(CHECKS)/reset_timing/sim.log --figure reset_timing_misses --max 0 \
+	    --done 'RESETTIMING DONE' --detail 'RESETTIMING ' --name reset_timing --out $(CHECKS)/reset_timing.json
 
 # CLOCK GATING AND THRESHOLDS
 # Gating is read from the top's final netlist once it exists, else from its
@@ -350,6 +360,12 @@ selftest-handshake:
 	$(call check_simulation,+define+HANDSHAKE_CFG_PERIOD=2.0 -f tb/files.f checks/handshake_tb.sv,handshake_tb,$(SELFTEST)/handshake.log)
 	$(call expect_failure,handshake,$(CHECK_PYTHON) checks/sim_figures.py --log $(SELFTEST)/handshake.log --figure handshake_misses --max 0 --done 'HANDSHAKE DONE' --detail 'HANDSHAKE ' --name handshake_fixture,handshake_fixture handshake_misses)
 
+# Each reset passes one more flop of its own clock before the block.
+selftest-reset-timing:
+	@mkdir -p $(SELFTEST)
+	$(call check_simulation,+define+RESET_TIMING_LATE -f tb/files.f checks/reset_timing_tb.sv,reset_timing_tb,$(SELFTEST)/reset_timing.log)
+	$(call expect_failure,reset_timing,$(CHECK_PYTHON) checks/sim_figures.py --log $(SELFTEST)/reset_timing.log --figure reset_timing_misses --max 0 --done 'RESETTIMING DONE' --detail 'RESETTIMING ' --name reset_timing_fixture,reset_timing_fixture reset_timing_misses)
+
 selftest-utilization:
 	$(call expect_failure,utilization,$(CHECK_PYTHON) checks/floorplan_figures.py utilization --def tests/fixtures/utilization_over.def $(LEF_FILES) --max-pct $(MAX_UTIL_PCT) --name utilization_fixture,utilization_fixture utilization_pct)
 
@@ -384,7 +400,7 @@ selftest-net-parasitics:
 	@grep -q '^note: SS: without parasitics: q$$' $(SELFTEST)/net_parasitics.txt \
 	    || { echo "selftest net_parasitics: the missing net is not q alone"; exit 1; }
 
-OWN_SELFTESTS := selftest-scan-shift selftest-clock-gating selftest-threshold-share selftest-reset-x selftest-handshake \
+OWN_SELFTESTS := selftest-scan-shift selftest-clock-gating selftest-threshold-share selftest-reset-x selftest-handshake selftest-reset-timing \
     selftest-utilization selftest-channels selftest-clock selftest-flat-timing selftest-isolation selftest-power-ratio \
     selftest-power-ratio-block selftest-net-parasitics
 

@@ -110,9 +110,14 @@ Not covered by the runs:
 
 - No case presents a transfer at F1 or F2 after ``cfg_rst_n`` falls, and the
   bench fails any ``reg_ack`` while ``cfg_rst_n`` is low, although the
-  interface notes let such a transfer complete.
+  interface notes let such a transfer complete. The own check
+  ``reset_timing`` presents plain reads there on the top's RTL (below);
+  a commit or snapshot at F1 or F2 is presented nowhere.
 - The model does not compare ``soft_valid`` and ``soft_qjump`` at E1 to E4
-  after ``rst_n`` falls, so that the core still runs there is not checked.
+  after ``rst_n`` falls. The own check ``reset_timing`` asserts that
+  ``soft_valid`` stays high there under full-rate traffic, so the core still
+  runs; the values of ``soft_data`` and ``soft_qjump`` there are compared
+  nowhere.
 - The bench does not assert the bounds of a crossing's acknowledge (T + 3)
   and of the return to idle (T + 7), since the cases space handshakes more
   widely. The own check ``handshake`` asserts both on the top's RTL at the
@@ -134,6 +139,31 @@ tenths of its period. Its self-test runs ``cfg_clk`` at 2.0 ns, where every
 handshake acknowledges at T + 4 and frees the port at T + 9, and must fail.
 It leaves out core resets during a handshake, other clock ratios and the
 gate-level netlists.
+
+Reset timing at the ports
+-------------------------
+
+``make check-reset-timing`` runs ``checks/reset_timing_tb.sv`` on the top's
+RTL at the rated clocks, in the own checks and in CI, and asserts the edges
+of the interface notes (resets), eight rounds of each sequence at moving
+clock phases, 624 expectations:
+
+- ``rst_n`` falling between edges, E1 the next: under full-rate traffic
+  ``soft_valid`` stays high after E1 to E4, and ``soft_valid`` and
+  ``soft_qjump`` are low from E5 while the reset lasts;
+- ``rst_n`` rising, E1 the next: a single block presented at E4 gives no
+  output in the next 100 cycles, and one presented at E5 gives one;
+- ``cfg_rst_n`` falling between edges, F1 the next: a read whose first edge
+  is F1, or F2, is acknowledged in the cycle after it, only once, and from
+  F3 ``reg_ack`` is low and ``reg_rdata`` 0 with a request held high;
+- ``cfg_rst_n`` rising, F1 the next: a request held through the reset is
+  acknowledged in the cycle after F3 and not before.
+
+Its self-test passes each reset through one more flop of its own clock
+before the block, and must fail (80 misses). It leaves out commits and
+snapshots at the reset edges, a core reset during a handshake, the values
+of ``soft_data`` and ``soft_qjump`` at E1 to E4, and the gate-level
+netlists.
 
 Clock gates
 -----------
