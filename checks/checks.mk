@@ -298,7 +298,12 @@ $(CHECKS)/view_ports_%.txt: checks/view_ports.tcl CHECK_ALWAYS
 	$(call refresh,$(TOP)/views/longan_$*.lib $(TOP_NETLIST),VIEW_NETLIST=$(TOP_NETLIST) VIEW_LIB=$(TOP)/views/longan_$*.lib VIEW_OUT=$@ $(CHECK_LAYOUT) checks/view_ports.tcl > $(CHECKS)/view_ports_$*.log 2>&1)
 $(CHECKS)/view_ports_driven_%.txt: checks/view_ports.tcl CHECK_ALWAYS
 	$(call refresh,$(TOP)/views/longan_$*.lib $(TOP_NETLIST),VIEW_NETLIST=$(TOP_NETLIST) VIEW_LIB=$(TOP)/views/longan_$*.lib VIEW_DRIVER_LIB='$(filter %INVBUF_RVT_$*_nldm_220122.lib.gz,$(call kit_libs,$*))' VIEW_OUT=$@ $(CHECK_LAYOUT) checks/view_ports.tcl > $(CHECKS)/view_ports_driven_$*.log 2>&1)
-.PHONY: view-ports
+# The same figures from the flat check's worst port paths, which the own
+# flat timing check writes (make check-flat-timing). Figures only.
+flat-port-figures:
+	$(CHECK_PYTHON) checks/flat_port_figures.py --flat $(CHECKS)/flat_timing > $(CHECKS)/flat_port_figures.txt
+	@cat $(CHECKS)/flat_port_figures.txt
+.PHONY: view-ports flat-port-figures
 
 # ALL CHECKS
 own-checks: $(foreach check,$(TILE_CHECKS) $(TOP_CHECKS),$(call own_target,$(check)))
