@@ -148,7 +148,7 @@ with the reason.
      - The top's setup repair on global routes shrank cells and moved them to a slower threshold on paths that met: in the release run of 1.1 its first sizing step took 884 cells to a slower threshold and shrank 288, the failing ends rose from 43 to 116, and the repair stopped at -130.4 ps (repair table in runs record "Top: setup repair on global routes"). The ECO on extracted wires won most of it back, and release 1.1 closed the top at +4.4 ps, where earlier layouts had +37.1 ps. A second start showed the same cause in the ECO: the hold repair of scan shift, blind to functional setup, shrank a broadcast driver from ``CKINVDCx20`` to ``INVx2`` (-75.4 ps into tile 10).
      - Setup repair on global routes only grows cells and adds buffers (``-skip_size_down -skip_vt_swap``), with area priced at 10; no repair of the ECO makes a cell smaller; hold repair in the ECO keeps 35 ps of setup; delay cells on paths under that margin come out again where hold keeps its margin. The top is extracted as sign-off extracts it, so the ECO mends what sign-off sees. The tile's repair, which showed the first step but took it back, was tried with the same rule and left as it was, since the rule cost it 0.1 ps of hold at FF.
      - The repair's table of the build at 3ac0b60: 2,443 cells up, none down, no threshold changed; top sign-off's setup at SS; a second start from another placement seed through the ECO (runs record "Top: port windows from the measured references, extraction as sign-off's, and repair that spends no met slack").
-     - closed: top sign-off reads +38.1 ps of setup at SS at 3ac0b60 (``make signoff``), against +4.4 ps in release 1.1; a second start reads -1.5 ps, which stays open under release 1.2 in the README
+     - closed: top sign-off reads +38.1 ps of setup at SS at 3ac0b60 (``make signoff``), against +4.4 ps in release 1.1; a second start then read -1.5 ps; on the RTL of release 1.2 see the run record of release 1.2
    * - R23
      - high
      - The top's port windows came from estimates: the flat reference as the tiles' pin arrival plus their mean latency from the tile's summary, sign-off's reference as the register nearest the mean with both corners loaded, and input hold from the late arrival, where the timer counts it from the early one. On the layout with the repair of R22 they were up to 12 ps off, and the ports, which the repair pads to exactly their margin, missed: sign-off read -4.3 ps of hold at FF on ``eq_data[293]`` (trial in runs record "Top: setup repair on global routes").

@@ -3,17 +3,16 @@ Longan-PPT power and timing report
 
 Longan-PPT is an ASAP7 hard macro at 935 MHz with sixteen instances of
 ``longan_tile`` under the control top ``longan``. This report gathers its
-timing, power and implementation figures for the hand-off. The present RTL
-includes design review R24 (the loop phase advances with the blocks that
-pass), and ``make signoff`` at 7ea9994 gives SIGNOFF PASS at both levels,
-with every own check and the target check passing. No release has been cut
-from this RTL. Release 1.1 (1690559), the last release, has the RTL before
-R24.
+timing, power and implementation figures for the hand-off. Release 1.2
+(191c641) holds the RTL of design review R24 (the loop phase advances with
+the blocks that pass); ``make release`` from a clean clone of it gives
+SIGNOFF PASS at both levels under the release bars, with every own check
+and the target check passing.
 
 Each figure names one of these runs. The tile's netlist is the same before
-and after R24, so its layout and timing are those of releases 1.0 and 1.1,
-which rebuilt the same layouts from a clean checkout of 01965c4. The top
-was laid out again from the RTL of R24 in the build of 7ea9994.
+and after R24, so its layout and timing equal those of releases 1.0 and
+1.1. The top was laid out again from the RTL of R24; ``make signoff`` at
+7ea9994 and the release run gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -21,11 +20,11 @@ was laid out again from the RTL of R24 in the build of 7ea9994.
    * - run
      - what was run
    * - tile sign-off
-     - the sign-off command on the tile, inside ``make signoff`` at 7ea9994 (timing as in releases 1.0 and 1.1)
+     - the sign-off command on the tile, inside ``make release`` at 191c641 (release 1.2); the same figures in ``make signoff`` at 7ea9994
    * - top sign-off
-     - the sign-off command on the top, tiles by their Liberty views, inside ``make signoff`` at 7ea9994
+     - the sign-off command on the top, tiles by their Liberty views, inside ``make release`` at 191c641; the same figures in ``make signoff`` at 7ea9994
    * - own checks
-     - the project's own checks inside ``make signoff`` at 7ea9994
+     - the project's own checks inside ``make release`` at 191c641
    * - release 1.1
      - ``make release`` at 1690559, for the figures that name it
 
@@ -352,44 +351,55 @@ on purpose, because the chip drives those pins from its own tree.
      - corner
      - Liberty view
      - view with the SDC's port driver
+     - flat
    * - ``eq_`` setup time
      - SS
      - -133.5 ps
      - -135.4 ps
+     - -134.9 ps
    * - ``reg_`` setup time
      - SS
      - 609.2 ps
      - 605.1 ps
+     - 606.0 ps
    * - ``soft_`` clock-to-output, latest
      - SS
      - 819.4 ps
      - 826.8 ps
+     - 826.3 ps
    * - ``reg_`` clock-to-output, latest
      - SS
      - 396.6 ps
      - 411.2 ps
+     - 410.4 ps
    * - ``eq_`` hold time
      - FF
      - 345.6 ps
      - 337.5 ps
+     - 340.8 ps
    * - ``reg_`` hold time
      - FF
      - 56.7 ps
      - 61.4 ps
+     - 61.6 ps
    * - ``soft_`` clock-to-output, earliest
      - FF
      - 463.2 ps
      - 463.8 ps
+     - 463.9 ps
    * - ``reg_`` clock-to-output, earliest
      - FF
      - 173.6 ps
      - 177.8 ps
+     - 177.5 ps
 
-On the layouts of release 1.1 the view with the port driver came within
-1 ps of the flat check's worst port paths (pin to register with the
-register's setup or hold time, or clock pin to output with the derate
-divided out), and the views alone differed by up to 17 ps. On this build
-the flat side of that comparison was not worked out.
+The flat column is the flat check's worst port paths (pin to register with
+the register's setup or hold time, or clock pin to output with the derate
+divided out), from ``make flat-port-figures`` on the build of release 1.2.
+The view with the port driver comes within 1 ps of it except the ``eq_``
+hold time, 3.3 ps lower in the view; the views alone differ by up to 14 ps.
+The view columns were worked out on the build of 7ea9994 and not again on
+the release build.
 
 Scope of the sign-off checks
 ----------------------------

@@ -587,3 +587,14 @@ from a run of the present history.
      -
      - at t = 0.4 rad: FREQ_INIT from 1 MHz short to 3 MHz beyond a 30 MHz offset acquired in every run, at most 1.8e-4 wrong with 100 kHz; 2 MHz from F = 0 in every run, 2.5 MHz failed once in 40; at 0.5 rad one Jones phase of five acquired
      - loop-tolerance
+   * - release 1.2, make release from a clean clone with the locked limits beside
+     - 191c641
+     - tile, top
+     - sign-off of both levels under the release bars, own checks, target check, hand-off
+     - tile +11.1, top +52.7
+     - 0
+     - tile +10.1, top +4.3
+     - 0
+     - 0 in the windows drawn
+     - top 18,150 cells synthesized, 5,210.9 um2 of its own; SIGNOFF PASS at both levels, own checks 20 of 20
+     - release-1.2

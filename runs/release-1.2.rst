@@ -1,101 +1,115 @@
 Release 1.2
 ===========
 
-Release 1.2 is not cut. This record gives what was run toward it, and why
-the release run was not made.
+Release 1.2 is commit 191c641. Against release 1.1 it holds the RTL of
+design review R24 (the loop phase advances with the valid blocks that pass),
+the top laid out again with port windows from the layout's own references
+(runs records "Phase advance with the blocks" and "Top: port windows"), the
+own checks ``net_parasitics``, ``handshake`` and ``reset_timing``, and the
+specification's loop window for a polarization turned by up to 0.4 rad
+(run record on the loop's tolerance).
 
-Sign-off in the working tree
-----------------------------
+A clean clone of 191c641 with an empty build folder and an empty HOME ran
+``make release THREADS=8`` as one command, with the locked limits beside the
+clone, so the lock check compared them. It exited 0 after 2 h 23 min
+(peak 17.8 GB); a second start of the top (below) ran beside it on four
+threads.
 
-The working tree at 3ac0b60 (flow and own-check changes of 599b543 to
-3ac0b60; RTL, models, test cases, benches and limits as in release 1.1, the
-benches and limits as the lock holds them) was built from an empty build
-folder at eight threads. ``make signoff`` ran the sign-off command with
-``--record`` on the tile and printed::
+Verdicts
+--------
 
-   SIGNOFF PASS longan_tile: 27 passed; not applicable: frozen, macros,
-       antenna, rebuilt, levels, faults, record
+As printed by the sign-off command under the release bars::
 
-with ``lock`` passed (3 of 3 items). Its top run was stopped when the ECO
-changed (3ac0b60), and the top's run was made again on the new layout with
-the same command (``signoff run --record signoff/longan.toml``), followed by
-``make -k own-checks``::
+   SIGNOFF PASS longan_tile: 28 passed; not applicable: frozen, macros,
+       antenna, rebuilt, levels, faults
+   SIGNOFF PASS longan: 30 passed; not applicable: frozen, antenna,
+       rebuilt, faults
 
-   SIGNOFF PASS longan: 29 passed; not applicable: frozen, antenna, rebuilt,
-       faults, record
+Lock passed at both levels (3 of 3 items), record passed (16 of 16 figures
+at the tile, 20 of 20 at the top), levels passed at the top. Mutants: tile
+29 of 30 and 16 of 20 in control logic (bars 85% and 70%), top 28 of 30 and
+17 of 20. The own checks printed ``own checks: 20 passed, 0 failed or
+missing``, the target check passed on both placed levels (1,981 checks of
+the tile, 2,637 of the top), the hand-off holds 35 files with its
+checksums, and its SDC check printed ``handoff_sdc: 8 cases, 0 figures
+failed``.
 
-with ``lock`` passed (3 of 3 items). The own checks printed
-``own checks: 18 passed, 0 failed or missing`` (16 before, and the new
-``net_parasitics_tile`` and ``net_parasitics_top``), with the block's idle
-and half-rate power at 3.69% and 58.12% of full load (release 1.1: 3.70% and
-58.16%).
+A run of the same command on a clean clone of 9aef224 (the same RTL, layout
+scripts and limits) printed the same two verdicts and figures on the
+machine before this one; its build folder and log were lost with that
+machine, so the release is the run of 191c641.
 
 Figures that moved against release 1.1
 --------------------------------------
 
-From ``runs/signoff.csv`` (written by these runs) and the own checks:
+From the sign-off reports and the own checks of the release run:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.1
-     - 3ac0b60
-     - why
+     - release 1.2
    * - top setup at SS
      - +4.4 ps
-     - +38.1 ps
-     - port windows, extraction and repairs (runs record of the top's port windows)
+     - +52.7 ps
    * - top hold at FF, func / shift
      - +5.7 / +3.0 ps
-     - +7.8 / +7.8 ps
-     - hold margins of 7 ps at the ports and in the ECO, on wires that sign-off reads alike
-   * - top's own cell area
-     - 5,082.6 um2
-     - 5,294.1 um2 (+4.2%)
-     - setup repair that grows cells, hold margins of 7 ps
+     - +4.3 / +4.3 ps
+   * - tile setup at SS / hold at FF
+     - +11.1 / +10.1 ps
+     - +11.1 / +10.1 ps
+   * - own flat timing, setup at SS / hold at FF func, shift
+     - +21.2 / +7.2, +7.2 ps
+     - +21.2 / +9.8, +8.4 ps
+   * - top's own cells synthesized, cell area
+     - 18,083, 5,082.6 um2
+     - 18,150, 5,210.9 um2
    * - block power at TT on the workload
      - 382.4 mW
-     - 383.8 mW
-     - the top's larger cells; each tile counts with its own run's 21.93 mW
+     - 382.9 mW
+   * - block idle and half-rate power (own check)
+     - 3.70%, 58.16%
+     - 3.77%, 58.20%
    * - top's static IR drop
      - 1.99% VDD, 2.01% VSS
      - 2.00% (the command's worst)
-     - the top's new cells
    * - top's wire length
      - 2,018,040 um
-     - 2,009,960 um
-     - another routing of the top
-   * - top's SLVT share (own check)
-     - 10.2%
-     - 7.1%
-     - no threshold swaps on global routes; both levels 17.3% against 17.5%
-   * - flat skew, insertion delay (own check)
+     - 2,012,035 um
+   * - SLVT share, top / both levels (own check)
+     - 10.2% / 17.5%
+     - 10.5% / 17.5%
+   * - flat skew, mean insertion delay at SS (own check)
      - 40.0 ps, 593.2 ps
-     - 47.8 ps, 592.4 ps
-     - another clock tree of the top
-   * - port banks' spread (own check), south / north
-     - 11.9 / 17.7 ps
-     - 17.1 / 14.5 ps
-     - as above
-   * - flat ``soft_`` setup (own check)
-     - +24.5 ps
-     - +36.2 ps
-     - port windows from both references
+     - 44.8 ps, 593.7 ps
+   * - own checks
+     - 16 of 16
+     - 20 of 20
 
-The tile's figures did not move: its layout was not changed, and the record
-check compared its 16 figures with those of release 1.1.
+The tile's netlist and layout scripts are those of release 1.1, and its
+figures equal that release's; its power reads 21.917 mW.
+
+A second start of the top
+-------------------------
+
+The top's flow from placement seed 2 (``TOP_PLACE_SEED=2``) at 191c641, in a
+build folder of its own with the release run's tile, at four threads, timed
+with ``signoff run signoff/longan.toml --only timing`` (own ``--out``):
+the slack check passed, setup +50.9 ps at SS (the broadcast ``u_broadcast.coef[22]``
+into tile 10) and hold +7.4 ps at FF in func and shift (a scan path in the
+south bank), against +52.7 and +4.3 ps of the release's first start. The two
+starts differ by 1.8 ps of setup and 3.1 ps of hold, inside the 15 ps that
+a release allows. The same run on 7896fe2 (same RTL and layout scripts) gave
+the same two figures. The rest of that timing run, its clock checks, was
+still running when this record was written. The second start puts no hold
+cell on ``eq_valid``, where the first start has one ahead of the port's
+input buffer, and its worst setup end is no longer on ``eq_valid``.
 
 Not run
 -------
 
-- ``make release`` from a clean clone. The top's record run ended late in
-  the session, and a release run alone on the machine takes about three
-  hours. The second start of the top's flow (placement seed 2) reads -1.5 ps
-  of setup at SS against +38.1 ps; the cause is read in runs record "Top:
-  port windows from the measured references, extraction as sign-off's, and
-  repair that spends no met slack", and no mend was tried.
-- The hand-off was not rebuilt, and its SDC check was not run on this
-  layout.
-- CI was not run on these commits. The own checks' self-tests were run
-  (``make own-checks-selftest``: 12 faults caught, the new one among them).
+- The layout picture was not drawn again; it shows the top of 7ea9994,
+  whose figures the release repeats.
+- No DRC draws beyond the default seed on these layouts
+  (runs record "DRC windows by seed" holds those of release 1.1).

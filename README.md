@@ -18,21 +18,20 @@ The picture is drawn by `make pictures` from the routed top at 7ea9994.
 
 ## Status
 
-**`make signoff` at 7ea9994 gives `SIGNOFF PASS longan_tile: 27 passed` and
-`SIGNOFF PASS longan: 29 passed`**, every own check passes (18 of 18), and
-the target check passes on both placed levels. That run took its layouts
-from a build folder that was empty at the start, with the RTL of design
-review R24, in which the loop phase advances with the valid blocks that
-pass (Longan-PPT specification, phase). R24 leaves the tile's netlist as it
-was, so the tile's timing figures are those of release 1.1. The top was
-laid out again and reads +52.7 ps of setup at SS and +4.3 ps of hold at FF
-in both modes (`runs/phase-advance.rst`). No release has been cut from this
-RTL: release 1.1 (1690559) is the last release, and its RTL still has the
-fault of R24. On the same build `make handoff` wrote 34 files and
-`make check-handoff-sdc` passed (8 cases, 0 figures failed).
+**Release 1.2 is commit 191c641. `make release` from a clean clone of it
+gives `SIGNOFF PASS longan_tile: 28 passed` and `SIGNOFF PASS longan: 30
+passed` under the release bars**, with the lock check comparing the locked
+limits, every own check passing (20 of 20), the target check passing on both
+placed levels, and the hand-off's SDC check passing (8 cases, 0 figures
+failed) (`runs/release-1.2.rst`). A second start of the top from placement
+seed 2 reads +50.9 ps of setup at SS and +7.4 ps of hold at FF in the
+sign-off command's timing checks, 1.8 ps and 3.1 ps from the release's.
 `signoff/pending` holds no row.
 
-## Since release 1.1
+## Release 1.2
+
+What changed against release 1.1:
+
 
 - **Loop phase (R24, RTL).** After a gap in `eq_valid` at a residual offset
   the decisions went wrong (131 of 1,280 after a 3-cycle gap at 30 MHz),
@@ -61,29 +60,24 @@ fault of R24. On the same build `make handoff` wrote 34 files and
 - **Own check `net_parasitics`.** Every loaded net of each level's routed
   netlist must have parasitics in that level's SPEF at every corner.
 
-| figure | release 1.1 | `make signoff` at 7ea9994 |
+| figure | release 1.1 | release 1.2 (`make release` at 191c641) |
 |---|---|---|
 | top sign-off, setup at SS | +4.4 ps | +52.7 ps (inside the matrix update) |
 | top sign-off, hold at FF, func / shift | +5.7 / +3.0 ps | +4.3 / +4.3 ps (`eq_data[306]` into the south bank) |
 | tile sign-off, setup / hold | +11.1 / +10.1 ps | +11.1 / +10.1 ps |
 | own flat timing, setup at SS / hold at FF, func and shift | +21.2 / +7.2, +7.2 ps | +21.2 / +9.8, +8.4 ps |
 | top's own cells synthesized, cell area | 18,083, 5,082.6 um2 | 18,150, 5,210.9 um2 |
+| own checks | 16 of 16 | 20 of 20 (`net_parasitics` of both levels, `handshake`, `reset_timing` added) |
 | block power at TT on the workload | 382.4 mW | 382.9 mW |
 | block idle and half-rate power | 3.70%, 58.16% | 3.77%, 58.20% |
 
 Open, and why:
 
-- **No release of this RTL.** `make release` from a clean clone was not run
-  on it.
-- **A second start of the top.** On the layout of 3ac0b60, before R24, a
-  start from placement seed 2 read -1.5 ps of setup on `eq_valid` into a
-  clock gate of the south bank, 39.6 ps from the first start. `eq_valid`
-  enables the bank's sixteen clock gates, which take their clock about
-  120 ps before the registers behind them, and also reaches those registers,
-  whose hold wants delay, and a delay cell for that hold stood on the port's
-  own net (`runs/release-1.2.rst`). It was not mended, and no second start
-  was made on the present RTL.
-- CI takes about 26 minutes against an aim of about 20: `.ci/run` passed
+- **Mutant survivors.** Top: 14 and 117 (a reset term of the broadcast's
+  clock gate), 22 (a rotated bit in tile 14's search), 101 and 102 (a
+  tile's clock-gate enables); tile: 94, 102, 104, 107 in control logic and
+  5 over all modules. No better test was written for them yet.
+- CI takes longer than the aim of about 20 minutes: `.ci/run` passed
   from a clean clone of 7ea9994 with an empty HOME in 1,573 s, set by the
   sign-off command's mutant analysis (`runs/ci-time.rst`).
 
@@ -233,9 +227,8 @@ Open, with its reason:
 
 ## Targets
 
-Every figure is from `make signoff` at 7ea9994 and the own checks of that
-run, on the build of that commit (`runs/phase-advance.rst`), unless it names
-release 1.1 (`make release` at 1690559).
+Every figure is from release 1.2, `make release` at 191c641 and the own
+checks of that run (`runs/release-1.2.rst`), unless it names another run.
 Figures of the sign-off command come from its runs on the tile and on the
 top (the tiles by their views), the others from the project's own checks
 (`make own-checks`, `checks/`), which cover what the command does not
@@ -257,7 +250,7 @@ the target check's self-test, not build products.
 | tile utilization | 58% routed | 57.8% | tile sign-off, own check | closed |
 | channels between tiles | <= 12 um | 11.98 um | own check | closed |
 | routing layers | tiles M1 to M5, top M1 to M7, M8 and M9 power | as set | routing checks of both sign-off runs; target check of both levels | closed |
-| static IR drop | 0.6% tile, 2.4% top | tile 0.45% (release 1.1, same tile); top 1.99% VDD, 2.00% VSS | tile and top sign-off | closed |
+| static IR drop | 0.6% tile, 2.4% top | tile 0.45%; top 2.00% | tile and top sign-off | closed |
 | SLVT share | <= 35% of cells | tile 18.1%, top 10.5%, both levels 17.5% | own check | closed |
 | idle and half-rate power | <= 15% and <= 60% of full load, whole block | block 3.77% and 58.20% (a tile 3.36% and 57.14%, the top 3.74% and 58.19%), zero-delay activity, so glitch power left out | own block power check | closed |
 | flops behind clock gates | >= 92% | tile 98.74%, top 96.51% | own check | closed |
@@ -266,7 +259,7 @@ the target check's self-test, not build products.
 | loop latency | <= 26 cycles | 20 | specification, bench bit-exact against the model | closed |
 | size | tile about 26,000, top about 14,000 of its own | tile 26,187; top 18,150 of its own synthesized (18,083 before R24), the plan's figure of 18,100 corrected by unit (Longan-PPT specification, size) | size check in both sign-off runs | closed |
 | scan | 8 chains a tile, 3 + 1 in the top | 132 chains shift clean, 557 to 558 flops a tile chain | own scan shift check | closed |
-| reset to a known state | no control output unknown | 0 unknown after reset | own four-state check | closed |
+| reset to a known state | no control output unknown | 0 unknown after reset; both resets' edges at the ports and the register port's commit and snapshot bounds asserted on the RTL, 0 misses | own checks `reset_x`, `reset_timing`, `handshake` | closed |
 | mutants | 26 of 30, 14 of 20 control | top 28 of 30, 17 of 20 by the block's bench (sign-off's bench and mutants on the cases of 894f075; 27 of 30 at 7ea9994, before the case `zeros` caught survivor 12); tile 29 of 30, 16 of 20 by its own bench. Survivors at the top: 14 and 117 (a reset term of the broadcast's clock gate), 22 (a rotated bit in tile 14's search), 101 and 102 (a tile's clock-gate enables) | both sign-off runs | closed, survivors listed |
 | DRC and LVS | clean | 0 violations in the windows drawn: tile 36 of 98 windows, top 404 of 2,016 at the default draw; two more draws a level on the layouts of release 1.1 (`runs/drc-seeds.rst`); markers in rules that stock blocks also break are not judged. LVS traces metal and vias to the cells' pins, extracts no device (no ASAP7 deck), and does not look inside the tile at the top | both sign-off runs; DRC seed runs | closed within that scope |
 | equivalence to the RTL | proved | proved with `scan_en` = 0, scan outputs not compared; 1,101 of the tile's 13,717 and 85 of the top's 22,139 compare points rest on 64 random runs of 20,000 cycles, not on a proof | rtl and equiv checks of both sign-off runs | closed within that scope |
