@@ -598,3 +598,14 @@ from a run of the present history.
      - 0 in the windows drawn
      - top 18,150 cells synthesized, 5,210.9 um2 of its own; SIGNOFF PASS at both levels, own checks 20 of 20
      - release-1.2
+   * - top, second start (placement seed 2), same flow, release 1.2's tile
+     - 191c641
+     - top
+     - sign-off --only timing
+     - +50.9
+     - 0
+     - +7.4
+     - 0
+     - not run
+     - 1.8 ps setup and 3.1 ps hold from the first start; the same figures at 7896fe2
+     - release-1.2
