@@ -102,7 +102,7 @@ south bank), against +52.7 and +4.3 ps of the release's first start. The two
 starts differ by 1.8 ps of setup and 3.1 ps of hold, inside the 15 ps that
 a release allows. The same run on 7896fe2 (same RTL and layout scripts) gave
 the same two figures. The rest of that timing run, its clock checks, was
-still running when this record was written. The second start puts no hold
+stopped before its end, so no verdict of that run is given. The second start puts no hold
 cell on ``eq_valid``, where the first start has one ahead of the port's
 input buffer, and its worst setup end is no longer on ``eq_valid``.
 
