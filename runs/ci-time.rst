@@ -187,3 +187,12 @@ Open
   phase, and nothing in the Makefile can shorten the first.
 - Neither run was made on an idle machine, and the old arrangement was not
   timed again under the same load.
+
+Release 1.2
+-----------
+
+``.ci/run`` from a clean clone of 191c641 with an empty HOME passed
+(``ci: 14 passed, 0 failed``, 2,264 s, the function step alone at 13
+threads set the length) while a timing run of the top's second start ran
+beside it on three threads. The new steps ``handshake`` and
+``reset_timing`` took 8 s and 6 s.

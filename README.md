@@ -78,8 +78,10 @@ Open, and why:
   tile's clock-gate enables); tile: 94, 102, 104, 107 in control logic and
   5 over all modules. No better test was written for them yet.
 - CI takes longer than the aim of about 20 minutes: `.ci/run` passed
-  from a clean clone of 7ea9994 with an empty HOME in 1,573 s, set by the
-  sign-off command's mutant analysis (`runs/ci-time.rst`).
+  from a clean clone of 191c641 with an empty HOME in 2,264 s (14 steps,
+  beside a timing run of the top on three threads), and at 7ea9994 alone in
+  1,573 s; the sign-off command's mutant analysis sets the length
+  (`runs/ci-time.rst`).
 
 ## Release 1.1
 
